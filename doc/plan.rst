@@ -1,0 +1,186 @@
+Aalenian-FLU plan
+=================
+
+Aalenian-FLU looks up RoCE tenant flows for one port group of the DPU. Four identical lookup pipes each hold a full
+replica of a 2,048-entry match table and a 512-entry action table. Together they take two lookups per cycle at 1.0 GHz,
+and every lookup returns its result exactly 10 cycles after it was taken. Shared logic at the top keeps the replicas
+identical: it takes control-plane writes from AXI4-Lite, inserts missed flows in hardware, ages idle entries and queues
+the keys that find no free way. The ports, registers and ordering rules are given in ``doc/interface.rst``.
+
+The block is closed on ASAP7 at the slow corner (SS, 0.63 V, 100 C) as two levels: the partition ``flu_pipe``, hardened
+once and placed four times (``u_pipe0`` to ``u_pipe3``), and the top ``flu_top``.
+
+Slots and replicas
+------------------
+
+Every pair of ``clk`` cycles has a lookup slot and then an update slot. A one-bit slot register toggles every cycle from
+reset, and each pipe keeps its own copy, cleared by the same reset edge. The match and action macros are single-port.
+Lookups read them at the end of lookup slots. Table writes, and reads for the control plane, use the end of update slots.
+Every table write enters all four replicas in the same update slot at the same address, as the broadcast memory paper
+(appendix) does for its shared memories, so the replicas never differ. Each pipe therefore takes a request only in a
+lookup slot, and four pipes give two lookups per cycle. One table write fits in every pair, so the update rate is 0.5
+writes per cycle.
+
+The lookup pipe
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - stage
+     - work
+     - registers at the end
+   * - 0
+     - accept request (lookup slot)
+     - request, 128 bits
+   * - 1
+     - Toeplitz hash per way
+     - four 9-bit indices
+   * - 2
+     - match macros addressed, only the addressed bank enabled
+     - read in the macros
+   * - 3
+     - bank select per way
+     - four 128-bit words
+   * - 4
+     - SEC-DED syndromes and parity
+     - words, syndromes
+   * - 5
+     - single-bit correction, double-bit detection
+     - four corrected entries, error flags
+   * - 6
+     - four 96-bit compares with valid
+     - hit vector, occupancy
+   * - 7
+     - winner select (lowest way), reports formed
+     - action pointer, reports
+   * - 8
+     - action macros addressed (a lookup slot)
+     - read in the macros
+   * - 9
+     - bank select
+     - 64-bit action
+   * - 10
+     - result formatted
+     - ``res_valid``, ``res_data``
+
+Stage *k* ends at edge *E0 + k*, where *E0* is the edge that took the request. Stages 2 and 8 end at the end of lookup
+slots, so both reads stay in lookup slots. A stage added before stage 8 must be added in pairs. The reports of stage 7 are
+registered at *E0 + 8*, and the pipe's ``upd_*`` input register, loaded at the end of each lookup slot, drives the macros
+in the update slot that follows.
+
+The pipe's units are the request stage and slot copy (``flu_request``), the hash (``flu_hash``), the way with its two
+SRAM wrappers and bank select (``flu_way``), the decoder (``flu_secded_decoder``), compare and select
+(``flu_compare_select``), the action table (``flu_action_table``), the result stage (``flu_result``) and the update
+receiver with the hash secrets (``flu_update_receiver``).
+
+Control-plane reads of a match row use the same bank select, decoder and correction stages in the update-slot phase, so
+the read data on ``upd_rdata`` is corrected.
+
+The top
+-------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_cfg`` comes from a divide-by-2 register (``u_cfg_clock_div``) behind a clock mux (``u_cfg_clock_mux``). The mux is
+selected by ``test_mode`` alone. In mode ``func`` it passes the divider, and in mode ``shift`` (``test_mode`` = 1) it passes
+``clk``, so every register shifts on one clock and capture also runs on ``clk``. Both resets are synchronous and active
+low, because the kit has no scan flop with an asynchronous reset. The top samples ``rst_n`` in one register, which is the
+reset of the whole ``clk`` domain and drives each pipe's ``rst_n``, so the top's slot register and the pipes' copies leave
+reset at the same edge. The divider is held at 0 during the block reset, so ``clk_cfg`` stops. A counter in the ``clk``
+domain holds the ``clk_cfg`` domain in reset until its second rising edge after the release. ``cfg_rst_n`` is sampled by
+a ``clk_cfg`` register and resets that domain alone.
+
+Commands cross from ``clk_cfg`` to ``clk`` as a start level and a staged word, both ``clk_cfg`` registers. The ``clk``
+domain detects the rising edge of the start level, copies the word and the command, and sets its busy register, which
+``clk_cfg`` reads back. All of these paths are timed as synchronous paths between the two clocks, so no synchronizer is
+needed.
+
+Update arbiter
+~~~~~~~~~~~~~~
+
+The arbiter owns the update bus. For every pair it picks one request: a control-plane command first, then an insertion,
+then an aging delete. It computes the check bits of match entries (except for raw writes), drives ``upd_*`` to the four
+pipes through one output register loaded at the end of the update slot before, and reports every table write to the
+write history, the aging scanner and the counters.
+
+Write history and filter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pair counter counts pairs from reset. The write history holds the last 16 pairs' match-table writes, each with its
+pair number, way, index, key and whether the written entry is valid, and also every insertion that is picked but not yet
+written (a reservation). A lookup that read the tables in pair *r* sees every write of pair *r* or later in the history as
+long as its report is handled before pair *r + 16*. Reports older than that are dropped.
+
+The pending-key filter holds, in 16 entries, the key of each insertion from its pick until it is written or dropped, and
+each key sent to the exception queue for ``EXCEPTION_HOLD`` pairs. Keys that were written stay visible through the write
+history for 16 pairs.
+
+Miss arbiter and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipe's miss report enters a one-entry miss buffer, and a newer report is dropped while the buffer is full. In every
+pair the miss arbiter picks one buffer with the fairness mask of the hierarchical common bus paper (section 3.2): the
+lowest unmasked pipe wins and sets its mask bit, and the mask bits clear when no unmasked request remains. The winner,
+read in pair *r*, is handled as follows.
+
+#. It is dropped if insertion is disabled, if its lookup read an uncorrectable row, if *r* is 16 or more pairs old, if its
+   key is in the filter, or if the history holds a write of its key from pair *r* or later.
+#. Otherwise a filter entry is taken, evicting the oldest exception-held key if needed. If none can be taken, the miss is
+   dropped.
+#. Way *w* is free if the report shows its row empty and the history holds no write or reservation of that row from pair
+   *r* on. The lowest free way is picked and reserved. The VF's default row is read at the same time.
+#. If no way is free, an exception record is queued and the filter entry is held for ``EXCEPTION_HOLD`` pairs.
+#. The insertion waits for an update slot. At its grant it is dropped, and its filter entry freed, if the history holds a
+   write of its key or of its row from pair *r* on. Otherwise it writes the key with the default pointer, valid set and
+   sticky clear, and its stamp is the current epoch.
+
+Insertions are pipelined so that one can be granted in every pair that the control plane leaves free.
+
+Hit coalescer and aging scanner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry *e* is ``{way, index}`` (11 bits). Its 8-bit age stamp is byte ``e[2:0]`` of word ``e[10:4]`` in stamp macro
+``e[3]``, so each word holds eight stamps of one way. Each hit report that is not sticky, and whose row the history does
+not show written since its read pair, sets entry *e*'s bit in a 2,048-bit activity map. Four reports can arrive in one
+pair and all are recorded.
+
+The scanner reads one word of each stamp macro every second cycle, with the eight activity bits of the word, and clears
+those bits. For each nonzero stamp with its activity bit set, it writes the current epoch with a masked write. A nonzero
+stamp without activity whose age, ``(epoch - stamp) mod 255``, has reached ``AGE_LIMIT`` becomes a delete candidate.
+Stamps of zero (sticky or empty entries) are left alone. A stamp byte that a table write changes between the scanner's
+read and its write is left out of the scanner's write. The stamp writes of table updates and of the scanner use
+alternate cycles, so they never compete for a write port. A sweep of all 128 words takes 256 cycles, and the epoch
+advances from 1 to 255, skipping 0, after every ``EPOCH_PERIOD`` sweeps while aging is enabled.
+
+A delete candidate waits in a four-entry queue until every lookup that read before its stamp read has reported (8
+pairs), and is dropped if a hit report or a table write for its entry arrives in the meantime. Candidates that find the
+queue full are found again on a later sweep. A granted delete writes an all-zero entry and a zero stamp.
+
+Exception queue
+~~~~~~~~~~~~~~~
+
+An eight-entry FIFO of 128-bit records with a valid/ready output. A record that finds it full is dropped and counted.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After the block reset, each pipe writes zero to every row of its match and action macros, and the top does the same to
+its default and stamp macros, in 256 cycles. No request is taken until the sweep ends.
+
+Floorplan
+---------
+
+The outline is about three times as wide as it is tall. The four partitions sit in a row from west to east, pipe 0 first,
+each directly above its own south-edge pins, with channels of 12 um or less between them and a strip along the south
+edge for port buffers. A strip along the north edge holds the top's logic and macros, centred on the update arbiter so that
+the update bus reaches every partition in one cycle. The exception queue sits in a column east of pipe 3 that runs down to
+its pins. AXI4-Lite, the clocks, resets and scan sit on the north edge.
+
+In each partition, the north half is a row of four way slices. In each slice the way's two macros face a shared channel,
+bank 0 mirrored with its pins facing east and bank 1 with its pins facing west, and the bank select sits in that channel.
+The south half holds the hash, the decoders, the compares and the two action macros, and the request and result logic
+runs along the south edge by the pins. The flow's documents (``doc/flow.rst``) derive the outlines, halos, budgets and
+power grid.

@@ -1,0 +1,44 @@
+# Aalenian-FLU top level
+include = "signoff/flu_top.limits.toml"
+design = "designs/flu_top.json"
+patience = 4
+
+[files]
+synth = "build/flu_top/synth.v"
+odb = "build/flu_top/final.odb"
+gds = "build/flu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flu_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flu_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "flu_pipe"
+lef = "build/flu_pipe/views/flu_pipe.lef"
+gds = "build/flu_pipe/final.gds"
+lib = { slow = "build/flu_pipe/views/flu_pipe_slow.lib", fast = "build/flu_pipe/views/flu_pipe_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
