@@ -466,8 +466,8 @@ Registers
    * - 0x06C
      - ``INSERT_DROPS``
      - RO
-     - winning misses not inserted: key already pending or recently written, report too old, filter full, an
-       uncorrectable row read, or dropped at the write grant
+     - winning misses not inserted while insertion is enabled: key already pending or recently written, report too
+       old, filter full, an uncorrectable row read, or dropped at the write grant
    * - 0x070
      - ``EXCEPTIONS``
      - RO
@@ -502,15 +502,16 @@ Commands
      - writes ``WDATA`` bits 106:0 with bits 119:107 zero and computed check bits to way, index in all four pipes
    * - 2
      - conditional write match
-     - reads the row from pipe 0, then writes as opcode 1 only if the row was empty with no uncorrectable error, or held
-       the same key, and no table write reached that row between the read and the write; otherwise sets "refused"
+     - reads the row from pipe 0, then writes as opcode 1 only if the row read had no uncorrectable error and was empty
+       or held the same key, and no table write reached that row between the read and the write; otherwise sets
+       "refused". The read sets the error bits.
    * - 3
      - raw write match
      - writes all 128 bits of ``WDATA`` as given, check bits included, so that errors can be injected
    * - 4
      - read match
      - reads way, index from the given pipe into ``RDATA`` (corrected data bits 119:0, stored check bits 127:120) and
-       sets the error bits
+       sets the error bits; after an uncorrectable error the data bits are as stored
    * - 5
      - write action
      - writes ``WDATA`` bits 63:0 to action index in all four pipes
@@ -560,8 +561,13 @@ where two requests meet on one entry or resource.
 
    * - case
      - outcome
-   * - lookup and table write on one row in one pair
-     - the lookup accepted in pair *n* sees every table write of pair *n* and earlier, and none of pair *n + 1* or later
+   * - lookup and match-table write on one row
+     - the lookup accepted in pair *n* sees every match write of pair *n* and earlier, and none of pair *n + 1* or later
+   * - lookup and action-table write on one row
+     - the lookup accepted in pair *n* reads the action table in pair *n + 4*, so it sees every action write of pair
+       *n + 3* and earlier
+   * - lookup and hash secret write
+     - the lookup accepted in pair *n* hashes with the secrets written in pair *n - 1* and earlier
    * - two misses of one key, same or different pipes
      - only the first to win miss arbitration is inserted; the others are dropped while it is pending or for 16 pairs
        after its write
@@ -574,14 +580,16 @@ where two requests meet on one entry or resource.
      - the conditional write is refused
    * - control-plane write of a key that hardware inserted earlier in another way
      - both copies stay and the lowest way wins; after every successful write, software must read the key's other
-       candidate rows and delete any other copy with a conditional write of an empty entry
+       candidate rows and delete any other copy with a conditional write of that key with valid 0, which succeeds only
+       while the row still holds the key
    * - aging delete and a hit or a table write on its entry
      - the delete is dropped if the hit report or write arrives after the scanner read the entry's activity bit
    * - VF default write and a pending insertion of that VF
      - the insertion takes the default row as read at its pick; entries already written keep their pointer
    * - hash secret write with traffic running
-     - a lookup uses the secret in force at its hash stage, the cycle after it was taken; entries written under the old
-       secret are not moved, so software must rewrite the table
+     - entries written under the old secret are not moved, so software must rewrite the table
+   * - insertion still waiting for its grant 16 pairs after its lookup read the table
+     - dropped and counted in ``INSERT_DROPS``; its key leaves the filter
    * - full miss buffer
      - the newer miss report is dropped and counted in ``MISS_DROPS``
    * - full filter

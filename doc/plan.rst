@@ -153,7 +153,8 @@ stamp without activity whose age, ``(epoch - stamp) mod 255``, has reached ``AGE
 Stamps of zero (sticky or empty entries) are left alone. A stamp byte that a table write changes between the scanner's
 read and its write is left out of the scanner's write. The stamp writes of table updates and of the scanner use
 alternate cycles, so they never compete for a write port. A sweep of all 128 words takes 256 cycles, and the epoch
-advances from 1 to 255, skipping 0, after every ``EPOCH_PERIOD`` sweeps while aging is enabled.
+advances from 1 to 255, skipping 0, after every ``EPOCH_PERIOD`` sweeps. The scanner runs only while aging is enabled,
+and the activity map keeps recording hits while it is stopped.
 
 A delete candidate waits in a four-entry queue until every lookup that read before its stamp read has reported (8
 pairs), and is dropped if a hit report or a table write for its entry arrives in the meantime. Candidates that find the
