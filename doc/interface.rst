@@ -124,7 +124,7 @@ top's ``req<p>_*`` and ``res<p>_*``. Every other port is on its north edge.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - clock; reset from the top's reset register (``rst_n`` sampled once)
+     - clock; the block reset (the top's ``rst_n``), sampled by the pipe's own register at the same edge as the top's
    * - ``req_valid``, ``req_ready``, ``req_data``
      - in, out, in
      - 1, 1, 128
@@ -567,7 +567,8 @@ where two requests meet on one entry or resource.
      - the lookup accepted in pair *n* reads the action table in pair *n + 4*, so it sees every action write of pair
        *n + 3* and earlier
    * - lookup and hash secret write
-     - the lookup accepted in pair *n* hashes with the secrets written in pair *n - 1* and earlier
+     - the lookup accepted in pair *n* hashes with the secrets written in pair *n* and earlier, because a secret is
+       loaded at the end of the lookup slot of its pair
    * - two misses of one key, same or different pipes
      - only the first to win miss arbitration is inserted; the others are dropped while it is pending or for 16 pairs
        after its write

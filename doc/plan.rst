@@ -87,9 +87,10 @@ Clocks and resets
 ``clk_cfg`` comes from a divide-by-2 register (``u_cfg_clock_div``) behind a clock mux (``u_cfg_clock_mux``). The mux is
 selected by ``test_mode`` alone. In mode ``func`` it passes the divider, and in mode ``shift`` (``test_mode`` = 1) it passes
 ``clk``, so every register shifts on one clock and capture also runs on ``clk``. Both resets are synchronous and active
-low, because the kit has no scan flop with an asynchronous reset. The top samples ``rst_n`` in one register, which is the
-reset of the whole ``clk`` domain and drives each pipe's ``rst_n``, so the top's slot register and the pipes' copies leave
-reset at the same edge. The divider is held at 0 during the block reset, so ``clk_cfg`` stops. A counter in the ``clk``
+low, because the kit has no scan flop with an asynchronous reset. The top and each pipe sample ``rst_n`` in a register of
+their own at the same edge, and that register is the reset of their part of the ``clk`` domain. The top's slot register
+and the pipes' copies therefore leave reset at the same edge, and each pipe gates its ready and valid outputs with a
+register that sits in the partition. The divider is held at 0 during the block reset, so ``clk_cfg`` stops. A counter in the ``clk``
 domain holds the ``clk_cfg`` domain in reset until its second rising edge after the release. ``cfg_rst_n`` is sampled by
 a ``clk_cfg`` register and resets that domain alone.
 

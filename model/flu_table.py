@@ -221,6 +221,7 @@ class FlowBlock:
     def step(self):
         self.read_tables()
         self.update_slot()
+        self.hash_new_lookups()
         self.pick_miss()
         self.take_reports()
         if self.aging_enable:
@@ -233,9 +234,7 @@ class FlowBlock:
             replica = self.replicas[lookup.pipe]
             age = self.pair - lookup.accepted_pair
 
-            if age == 0:
-                lookup.indices = replica.indices(fm.request_key(lookup.request))
-            elif age == 1:
+            if age == 1:
                 lookup.outcome = replica.read_match(lookup.request, lookup.indices)
                 self.reports.append((self.pair + REPORT_PAIRS, lookup))
             elif age == ACTION_READ_PAIRS:
@@ -244,6 +243,13 @@ class FlowBlock:
                 lookup.result = fm.format_result(outcome, replica.action[pointer])
                 self.results.append(lookup)
                 self.lookups.remove(lookup)
+
+    # Hash after the pair's secret write, which the pipes load at the end of the lookup slot
+    def hash_new_lookups(self):
+        for lookup in self.lookups:
+            if lookup.accepted_pair == self.pair:
+                replica = self.replicas[lookup.pipe]
+                lookup.indices = replica.indices(fm.request_key(lookup.request))
 
     # Update slot
 
