@@ -379,9 +379,12 @@ The AXI4-Lite slave runs on ``clk_cfg``. The master must launch and sample only 
 which ``cfg_phase`` is high. The slave takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, with
 ``s_axi_awready`` and ``s_axi_wready`` high together for one cycle, and holds ``s_axi_bvalid`` until ``s_axi_bready``.
 It takes a read when ``s_axi_arvalid`` is high and no read response is waiting, and holds ``s_axi_rvalid`` until
-``s_axi_rready``. One write and one read can be in progress at once. Byte strobes are honoured on read-write registers.
-Every response is OKAY. Unmapped addresses read as zero and ignore writes. ``s_axi_awprot`` and ``s_axi_arprot`` are
-ignored.
+``s_axi_rready``. One write and one read can be in progress at once. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are high whenever the slave can take that channel, and the address and data of a write can arrive in
+either order. The register write is made one ``clk_cfg`` cycle after both are held, with ``s_axi_bvalid``. A read
+returns ``s_axi_rvalid`` two ``clk_cfg`` edges after its address is taken. Byte strobes are honoured on read-write
+registers and ignored on ``COMMAND``. Every response is OKAY. Unmapped addresses read as zero and ignore writes.
+``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
 
 Either reset also resets the chip's AXI4-Lite master interface: a transaction in progress when ``rst_n`` or
 ``cfg_rst_n`` is asserted is lost on both sides, and the master must start afresh after the reset.
@@ -413,7 +416,7 @@ Registers
      - ``COMMAND``
      - WO
      - a write starts a command: bits 3:0 opcode, 5:4 way, 7:6 pipe (reads), 16:8 index (a VF in bits 15:8 for the
-       default table). Ignored while a command is busy.
+       default table). Ignored while a command is busy, and for opcodes 0 and 10 to 15.
    * - 0x010
      - ``COMMAND_STATUS``
      - RO
@@ -426,7 +429,7 @@ Registers
    * - 0x030 to 0x03C
      - ``RDATA0`` to ``RDATA3``
      - RO
-     - 128-bit result of the last read command
+     - 128-bit result of the last read command; words that a read does not return keep their value
    * - 0x040
      - ``AGE_LIMIT``
      - RW
@@ -483,7 +486,8 @@ Registers
    * - 0x07C
      - ``ERRORS``
      - RO
-     - bits 15:0 corrected errors, bits 31:16 uncorrectable errors seen by lookups (each saturates)
+     - bits 15:0 corrected errors, bits 31:16 uncorrectable errors seen by lookups, one for each row read with an
+       error (each saturates)
 
 Counters are 32 bits, wrap, and clear only on ``rst_n``.
 
@@ -542,12 +546,13 @@ The minimum length of ``rst_n`` is 4 ``clk`` cycles.
 
 ``cfg_rst_n`` resets only the ``clk_cfg`` domain: the AXI4-Lite slave, the staging and configuration registers, and
 ``COMMAND_STATUS``. Its minimum length is 2 ``clk_cfg`` cycles. A command already taken by the ``clk`` domain completes,
-and its result is lost. Lookups, insertion and aging go on, with the configuration registers at their reset values from
+and its result is lost: ``COMMAND_STATUS`` bits 1 to 4 read 0, busy stays set until the command completes, ``COMMAND``
+writes are ignored until then, and ``RDATA`` keeps its value. Lookups, insertion and aging go on, with the configuration registers at their reset values from
 the first ``clk_cfg`` edge that samples ``cfg_rst_n`` low.
 
 After ``rst_n`` is released, the block writes zero to every row of every macro. ``req<p>_ready`` first rises in a lookup
-slot at most 300 cycles after the release, and ``STATUS`` bit 0 is set from then on. The first AXI4-Lite transfer is taken
-at the first ``clk_cfg`` edge after the ``clk_cfg`` domain leaves reset. ``exq_valid`` stays low until a record is queued.
+slot at most 300 cycles after the release, and ``STATUS`` bit 0 is set from then on. Counting from the first ``clk`` edge *R* that samples ``rst_n`` high, the ``clk_cfg`` domain leaves reset at *R + 4*, and
+the first AXI4-Lite transfer is taken at the ``clk_cfg`` rising edge *R + 5*. ``exq_valid`` stays low until a record is queued.
 
 Ordering rules
 --------------
@@ -584,7 +589,8 @@ where two requests meet on one entry or resource.
        candidate rows and delete any other copy with a conditional write of that key with valid 0, which succeeds only
        while the row still holds the key
    * - aging delete and a hit or a table write on its entry
-     - the delete is dropped if the hit report or write arrives after the scanner read the entry's activity bit
+     - the delete is dropped if a hit report or write on its entry arrives after the scanner read the entry's activity
+       bit and before the update slot that the delete is granted; one arriving in that slot or later does not stop it
    * - VF default write and a pending insertion of that VF
      - the insertion takes the default row as read at its pick; entries already written keep their pointer
    * - hash secret write with traffic running

@@ -164,7 +164,8 @@ queue full are found again on a later sweep. A granted delete writes an all-zero
 Exception queue
 ~~~~~~~~~~~~~~~
 
-An eight-entry FIFO of 128-bit records with a valid/ready output. A record that finds it full is dropped and counted.
+A FIFO of eight 128-bit records (seven stored and the output register) with a valid/ready output. A record that finds
+it full is dropped and counted.
 
 Initialization
 ~~~~~~~~~~~~~~

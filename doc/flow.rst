@@ -1,0 +1,384 @@
+Aalenian-FLU implementation flow
+================================
+
+Aalenian-FLU is closed on ASAP7 with OpenROAD-flow-scripts (ORFS) as two levels. The partition ``flu_pipe`` is
+hardened once and placed four times at the top, ``flu_top``, which reads it as an abstract (LEF and one Liberty view
+per corner). The sizes, budgets and grids that the scripts use are derived here. Figures marked as estimates rest on
+typical-only SRAM views or on a power estimate.
+
+Running the flow
+----------------
+
+Every target runs ORFS with eight threads and writes below ``build/flow``. A database is saved after each stage
+(``results/asap7/LEVEL/base/2_floorplan.odb``, ``3_place.odb`` and so on), so a change to one stage's script only reruns
+that stage and the ones after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - what it does
+   * - ``make synth-pipe``
+     - synthesizes ``flu_pipe`` from ``rtl/flu_pkg.sv`` and the other ``rtl/*.sv``
+   * - ``make floorplan-pipe``
+     - derives the outline (``flow/floorplan.py``), then floorplan, scan swap, macros, pins and power grid
+   * - ``make place-pipe``
+     - global placement, scan stitching, repair and detailed placement
+   * - ``make abstract-pipe``
+     - writes ``flu_pipe.lef`` and ``flu_pipe_slow.lib``, ``flu_pipe_fast.lib`` from the placed partition
+   * - ``make synth-top``, ``floorplan-top``, ``place-top``
+     - the same stages for ``flu_top``, on the partition's abstract
+   * - ``make ci-pipe``
+     - runs ``flu_pipe`` through global placement and the placement checks (below)
+   * - ``make check-floorplan``
+     - holds both placed databases to the floorplan and scan targets with ``scripts/check_floorplan.py``
+
+The flow runs the constraints in mode ``flow``, which is mode ``func`` with ``scan_en`` left free, so that repair also
+sees the scan shift paths. ``flow/scan_timing.tcl`` gives the paths from ``scan_en`` ten cycles for setup and keeps
+their hold check at the launch edge, because ``scan_en`` is 0 in ``func`` and only changes in ``shift``, at the 10000
+ps clock. Paths into the ``SI`` pins keep the full clock rate, because the timer checks them in ``func`` as well. The
+file is the flow's own, and sign-off, which times ``func`` and ``shift`` apart, never reads it. After the clock tree, ``flow/after_cts.tcl`` reads the constraints again with ``clock_tree_built`` set, so
+that the port budgets count from the built tree, and then repairs setup and hold at both corners.
+
+Constraints
+-----------
+
+``constraints/flu_pipe.sdc`` and ``constraints/flu_top.sdc`` are in ps and fF. Each takes its mode from the Tcl or
+environment variable ``SIGNOFF_MODE`` (``func`` by default) and is arranged by clock and then by interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - clock
+     - source
+     - period (func, shift)
+     - notes
+   * - ``clk``
+     - port ``clk``
+     - 1000 ps, 10000 ps
+     - uncertainty 30 ps setup, 8 ps hold
+   * - ``clk_cfg``
+     - output ``Y`` of the AO22 cell in ``u_cfg_clock_mux``
+     - 2000 ps, 10000 ps
+     - divided by 2 in ``func``, by 1 in ``shift`` (the mux passes ``clk`` when ``test_mode`` = 1)
+
+``clk_cfg`` is created on the mux output and never on the divider register's own output, because the tree builder
+stops on a clock created there. In ``func``, ``test_mode`` and ``scan_en`` are held at 0. In ``shift``, only
+``test_mode`` is held (at 1), so capture paths are timed as well. Every cell and net is derated by 5% early and late,
+and the SRAM and register file cells, which have typical views only, by 10%. All inputs are driven by
+``BUFx4_ASAP7_75t_L`` and all outputs see 10 fF. The abstract is written from the same file with ``FLU_ABSTRACT`` = 1,
+which drops the driving cell because the timing model would count it into every arc.
+
+Every port budget is given against ``at_mean_arrival``, so after the clock tree it counts from the mean clock arrival
+at the level's registers. The top's budgets are the specification's. The partition's follow from the top's and from
+the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - partition ports
+     - input (ps)
+     - output (ps)
+     - derivation
+   * - ``req_valid``, ``req_data``
+     - 450
+     -
+     - top budget 400 plus the port buffer and 6 um of wire in the south strip (about 50)
+   * - ``req_ready``
+     -
+     - 450
+     - the same, outward
+   * - ``res_valid``, ``res_data``
+     -
+     - 500
+     - top budget 450 plus the port buffer
+   * - ``rst_n``, ``upd_*`` inputs
+     - 500
+     -
+     - top register (clock to output about 60) and up to 380 um of buffered wire to the farthest partition (about 45
+       per 100 um, 170 in all), fanout to four partitions (30), with 240 left as the top's margin
+   * - ``upd_rvalid``, ``upd_rdata``, ``upd_rerr``, ``miss_*``, ``hit_*``, ``err_*``
+     -
+     - 550
+     - 380 um back to the top's registers (170), their setup (30), and the rest for the top's own logic; the
+       partition keeps 420 for a register and 130 um of wire to its north edge
+   * - ``scan_*``, ``test_mode``
+     - 500
+     - 500
+     - half the period
+   * - every port, mode ``shift``
+     - 5000
+     - 5000
+     - half the shift period
+
+Minimum delays are 0 everywhere. There are no false or multicycle paths. The only exceptions are the case analysis on
+``test_mode`` and ``scan_en`` and the generated clock on the mux, and each has its reason above it in the file.
+
+Synthesis
+---------
+
+Synthesis uses the slow corner (``CORNER = WC``) and the slang front end. The stock adder map is left out
+(``ADDER_MAP_FILE`` empty) and Yosys runs with ``-noabc``, so ABC maps the datapath for delay at the 1000 ps clock.
+Synthesis maps to LVT only, because ABC given both flavours picks SLVT for over a third of the cells. SLVT enters only
+through repair, and ``check_floorplan.py`` holds it to 28% of the cells. ``DFFHQx4``, which has no scan twin, is
+excluded as well. The platform sets ``DONT_USE_CELLS`` after the design's settings, so ``flow/common.mk`` overrides it,
+and it picks the list by step, since any target starts synthesis again when the RTL has changed. Synthesis is flat
+(``SYNTH_HIERARCHICAL = 0``): the pipe is registered at every stage boundary, so keeping modules buys no timing, and
+instance names keep their hierarchical paths for the scripts that look them up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - first synthesis
+     - cells
+     - flops
+     - cell area (um2)
+   * - ``flu_pipe``
+     - 19,358
+     - 3,302
+     - 2,762
+   * - ``flu_top``
+     - not yet run
+     -
+     -
+
+Partition floorplan
+-------------------
+
+The north half of ``flu_pipe`` is a row of four way slices. Each slice holds the way's two ``fakeram_256x128`` macros
+(16.72 by 84 um) on either side of a 10.584 um channel: bank 0 mirrored (``MY``) with its pins facing east, bank 1 in
+``R0`` with its pins facing west, and the bank select in the channel between them. Neighbouring slices meet back to
+back, where the macros have no pins. The slices are flush with the core's north edge, and the update bus reaches them
+over the macros on M5 and M6. The two ``fakeram_256x64`` action macros face each other across the same channel width
+in the south half, over the result pins. The hash, decoders, compares and request logic fill the rest of the south
+half.
+
+The core width follows from the slices, 4 x (2 x 16.72 + 10.584) = 176.15 um. The height then follows from the
+utilization target of 53% (cells and macros over the core)::
+
+    placed cells = (synthesized cell area + flops x 0.0729) x 1.06
+    core height  = (placed cells + macro area) / 0.53 / core width
+
+The scan swap adds 0.0729 um2 per flop (``SDFHx1`` against ``DFFHQNx1``). The factor 1.06 covers taps, port
+buffers and repair, and was measured at the first placement (3,187 um2 placed against 3,003 um2 after the swap).
+With the first synthesis this gives a core of 176.15 by 169.56 um and a die of 178.31 by 171.72 um, and the placed
+partition reached 53.0%. The outline is written by ``flow/floorplan.py`` into the build folder and changes with the
+RTL until it is frozen.
+
+Halos and hold room
+~~~~~~~~~~~~~~~~~~~
+
+Every macro has a 1.08 um halo, and rows are cut to the same distance. A way channel then keeps 8.42 um of rows over
+the 84 um of the macros, 708 um2. Each macro has 138 data and control inputs, and five ``BUFx2`` hold buffers
+(0.0729 um2) for each input of both macros take 101 um2. The bank select (128 scan flops with their padding and 128
+muxes) takes about 63 um2, so the channel is about 23% full before routing.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - edge
+     - pins, in order from west to east
+     - pitch
+   * - south
+     - ``req_valid``, ``req_ready``, ``req_data`` LSB first, ``res_valid``, ``res_data`` LSB first (195 pins,
+       centred)
+     - 0.72 um, 15 M5 tracks
+   * - north
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``upd_valid``, ``upd_op``, ``upd_way``, ``upd_index``,
+       ``upd_data``, then the outputs ``upd_rvalid`` to ``err_uncorr`` and ``scan_out``, with ``clk`` inserted at the
+       middle (461 pins)
+     - 0.336 um, 7 M5 tracks
+
+All pins are on M5. The top places its own ports straight under the partition's south pins, so that each request and
+result bit passes through one port buffer in the south strip.
+
+Top floorplan
+-------------
+
+The four partitions sit in a row, ``u_pipe0`` in the west, with 10 um channels between them and a 5.94 um strip along
+the south edge for the port buffers. A 48 um strip along the north edge holds the top's logic. Its macros sit near the
+centre: the default-action SRAM (``fakeram7_256x32``) 70 um west of it in ``MY``, and the two stamp register files
+(``fakeregfile_128x64``) 60 um east of it in ``R0``, so that all pins face the update arbiter between them. A 10 um
+column east of pipe 3 takes the exception queue. With the first partition this gives a die of 767.6 by 226.3 um.
+
+The south edge carries, for each pipe 0 to 3, the request and result ports at the partition pins' positions, and then
+``exq_valid``, ``exq_ready`` and ``exq_data`` LSB first from the end of pipe 3's pins to the east corner (910 pins).
+The north edge has ``clk`` at its centre, the AXI4-Lite ports and resets on both sides of it at 0.192 um, and each
+pipe's eight scan ports over the west quarter of its partition.
+
+Global placement at the top is timing driven but not routability driven. The placer's congestion estimate counts the
+partitions' blocked layers, which no inflation of the top's cells can relieve, and it inflated them by two thirds over
+twenty rounds. Congestion at the top is judged at global routing instead.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` replaces every ``DFFHQNx1``, ``x2`` and ``x3`` by the ``SDFH`` flop of the same drive and Vt
+after the floorplan, with ``SE`` on ``scan_en``. ``SDFH`` has only ``QN``, like the flop it replaces, so the functional
+pins carry over and every chain inverts at each flop. Any other sequential cell stops the flow. Clock gates are the
+RTL's own ``ICGx1`` cells with ``SE`` on ``scan_en``.
+
+``flow/scan_stitch.tcl`` links the chains after global placement, by location:
+
+* In the partition the flops are cut by x into four stripes of equal count, and chain k runs from ``scan_in[k]`` down
+  the west half of stripe k and back up its east half to ``scan_out[k]``, in bands of 2 um. With 3,302 flops the chains
+  hold 825 or 826 flops.
+* At the top, chain 4p + k runs from ``scan_in[4p+k]`` through its sixteenth of the top's flops (cut by x, north to
+  south) into ``u_pipe<p>/scan_in[k]``, through partition p's chain k, and out to ``scan_out[4p+k]``, which the RTL
+  already connects. The chains are balanced to one flop, since every partition chain has the same length.
+
+A chain must never end on a synchronizer's first stage. The RTL has no synchronizers (every crossing between ``clk``
+and ``clk_cfg`` is timed as a synchronous path), and the partition script moves such a flop one place up its chain if
+``FLU_SYNC_FIRST_STAGE`` names one. At the top a segment never ends a chain, because the partition chain follows it.
+
+Manufacturability rules
+-----------------------
+
+The rules are applied by the flow's own scripts and are in force from the floorplan onwards.
+
+* Padding. ``flow/before_legalize.tcl`` finds every core cell with five or more signal pins in the libraries (182
+  masters, the ``SDFH`` flops among them) and pads it by one site each side. It runs before detailed placement, clock
+  tree synthesis and global routing, since padding is not stored in the database.
+* Reserved tracks. ``flow/tracks.tcl`` rebuilds the track grid of M6 in the partition and of M7 at the top without the
+  tracks at 0.016 + 0.256 k um from the die origin, so neither router nor pin placer has a track there, and
+  ``flow/reserved.tcl`` adds a minimum-width routing obstruction over each reserved track to keep wrong-way jogs and
+  vias off it. The global router then sees three quarters of the layer (a track pitch of 0.085 um on M6), and no power
+  shape covers a reserved track.
+* Clock trunks. ``flow/layers.tcl`` sets the clock layer range to M5-M6 in the partition and M6-M7 at the top. The
+  global router applies it to every clock net that drives no register or gate clock pin, which is the trunk from the
+  root to the first gating level and the branches of the tree. Nets that end on clock pins are free. At the top the
+  last net into each partition's ``clk`` pin ends on a clock pin and is therefore not held, which the rule report
+  must cover once the tree is built.
+
+Power grid
+----------
+
+Only minimum-width lines fit between reserved tracks, because a wider M6 or M7 wire needs 0.072 um spacing. A strap
+on a reserved layer is therefore a pair of 0.032 um lines on the first and third free track of a 0.256 um period, and
+the VSS pair takes the period after the VDD pair. The middle track stays a signal track, because V5 and V6 cuts on
+adjacent 0.064 um lines would break the 0.034 um cut spacing. pdngen cannot place a via where a minimum-width line
+meets a narrow shape, because it fits the enclosures inside the crossing, so ``flow/power_lines.tcl`` draws those lines
+and vias itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - rails on every row, 0.018 um
+     - the same, in the top's rows
+   * - M5
+     - 0.12 um pairs every 10.8 um, and every 2.7 um over the SRAMs
+     - 0.12 um pairs every 10.8 um, and every 2.4 um over the SRAM and register files
+   * - M6
+     - line pairs every 5.376 um (21 periods), drawn by script, which are the supply pins
+     - 0.288 um pairs every 5.4 um outside the partitions
+   * - M7
+     -
+     - line pairs every 5.376 um over the whole die, with vias to the partitions' M6 pins
+   * - M8, M9
+     -
+     - 1.6 um straps every 6.4 um, supply pins on M9
+
+The 3% static drop per rail is shared as 0.8% in the partition (5.6 mV at 0.7 V) and 2.2% at the top (15.4 mV). The
+estimate below takes 54 mW of SRAMs and about 20 mW of logic per partition (106 mA), so 6.1 uA/um2 over an SRAM and
+1.7 uA/um2 over logic, with the kit's layer resistances (M1 70, M2 46, M5 19, M6 12, M7 12.5 ohm/um at minimum width,
+11.8 ohm per V5 cut). A strap of length L fed at both ends with a current i per um drops i r L^2 / 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - partition drop, estimate
+     - over an SRAM (mV)
+     - over logic (mV)
+   * - M1 and M2 rails between M5 straps
+     -
+     - 0.37
+   * - M5 straps between M6 pairs
+     - 0.23
+     - 0.25
+   * - V5 cuts, two for each strap crossing
+     - 0.52
+     - 0.57
+   * - M6 pairs between the top's M7 pairs
+     - 0.70
+     - 0.19
+   * - total, against 5.6
+     - 1.45
+     - 1.38
+
+At the top, 274 mW for the block (0.39 A over 0.173 mm2, 2.25 uA/um2) is fed at bumps every 50 um on each rail. The
+M8 and M9 mesh has a sheet resistance of about 1.6 ohm per square for each rail (0.4 ohm per square at 1.6 um in 6.4
+um), which gives about 2.3 mV between bumps with pad-sized feeds. The M7 pairs carry up to 33 uA/um over 6.4 um
+between M8 straps (1.05 mV), and the four V6 cuts at each crossing with a partition pin pair about 0.36 mV. The top's
+share is then about 4 mV against 15.4 mV. Both figures are estimates until the bumps are placed and sign-off measures
+the drop.
+
+Checks
+------
+
+``make ci-pipe`` places ``flu_pipe`` through global placement and runs ``flow/ci_check.tcl`` on the result, and
+``flow/ci_verdict.py`` passes only when every check reports PASS and the session finishes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - fails when
+   * - ``constraints``
+     - reading the constraints again raises any warning (a name or pattern that matches nothing) or an error
+   * - ``endpoints``
+     - ``check_setup`` finds an unconstrained endpoint
+   * - ``macros``
+     - a macro is not fixed, leaves the core or overlaps another
+   * - ``supply_pins``
+     - a cell's supply pin is on no supply net
+   * - ``grid_VDD``, ``grid_VSS``
+     - ``check_power_grid`` finds the grid disconnected (cells are not yet on rows, so it is checked without them)
+
+``scripts/check_floorplan.py`` reads a placed database and the flow's settings, and checks utilization (53% +- 2 in
+the partition), the SLVT share, macro halos, keep-outs and orientation (bank 0 ``MY``, bank 1 ``R0``, partitions
+``R0``), pin sides and the south-edge order, ``clk`` at the middle of the partition's north edge, the routing and clock
+layers, the reserved tracks and the scan chains (their count, balance and ends, traced through the database).
+``make ci-pipe-bad`` and ``make check-floorplan-bad`` run both on the broken inputs in ``tests/cases`` and pass only
+when the checks fail.
+
+First placement
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``flu_pipe``, placed (estimate, ideal clocks)
+     - slow corner
+     - fast corner
+   * - setup WNS, ``func``
+     - +148 ps
+     - +280 ps
+   * - setup WNS, ``shift``
+     - +4520 ps
+     - +4668 ps
+   * - hold WNS, before the tree and hold repair
+     - +14 ps
+     - -10 ps (SRAM ``wd_in`` pins)
+   * - cells, utilization
+     - 24,970 cells
+     - 53.0%
+
+The run took 5.4 minutes from synthesis to placement. Global routing of the placed partition, run only as a probe,
+used 20% of the resources with 95 overflowing edges, most of them on M6 and M4. The top has not been synthesized
+yet, because two of its RTL units are still missing.

@@ -1,0 +1,90 @@
+// Exception record queue
+module flu_exception_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_pin_n,
+  input  logic         scan_en,
+
+  // From the update path
+  input  logic         exq_push,
+  input  logic [127:0] exq_record,
+  output logic         exq_full,
+
+  // Consumer
+  output logic         exq_valid,
+  input  logic         exq_ready,
+  output logic [127:0] exq_data
+);
+
+  // Seven stored records and the output register give eight places
+  localparam int DEPTH = 7;
+  localparam logic [2:0] LAST = 3'(DEPTH - 1);
+
+  logic [127:0]     entry [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+  logic [2:0]       write_place;
+  logic [2:0]       read_place;
+  logic [2:0]       stored;
+  logic             load_head;
+  logic             head_clk;
+
+  assign load_head = (stored != 3'd0) & (~exq_valid | exq_ready);
+  assign exq_full = (stored == 3'(DEPTH)) & exq_valid;
+
+  // Step the pointers and the stored count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_place <= '0;
+      read_place <= '0;
+      stored <= '0;
+    end else begin
+      if (exq_push) begin
+        write_place <= (write_place == LAST) ? 3'd0 : write_place + 3'd1;
+      end
+      if (load_head) begin
+        read_place <= (read_place == LAST) ? 3'd0 : read_place + 3'd1;
+      end
+      stored <= stored + {2'd0, exq_push} - {2'd0, load_head};
+    end
+  end
+
+  // Write the pushed record
+  for (genvar place = 0; place < DEPTH; place++) begin : g_entry
+    flu_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (exq_push & (write_place == 3'(place))),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk[place])
+    );
+
+    logic [127:0] record;
+
+    always_ff @(posedge entry_clk[place]) begin
+      record <= exq_record;
+    end
+
+    assign entry[place] = record;
+  end
+
+  // Move the oldest record to the output
+  flu_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (load_head),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    exq_data <= entry[read_place];
+  end
+
+  // Clear valid from the pin so that it drops in the cycle after the reset is sampled
+  always_ff @(posedge clk) begin
+    if (!rst_pin_n) begin
+      exq_valid <= 1'b0;
+    end else begin
+      exq_valid <= load_head | (exq_valid & ~exq_ready);
+    end
+  end
+
+endmodule
