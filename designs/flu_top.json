@@ -1,17 +1,106 @@
 {
   "top": "flu_top",
-  "files": ["rtl/flu_pkg.sv", "rtl/flu_*.sv"],
+  "files": [
+    "rtl/flu_pkg.sv",
+    "rtl/flu_action_table.sv",
+    "rtl/flu_activity_map.sv",
+    "rtl/flu_aging.sv",
+    "rtl/flu_aging_scanner.sv",
+    "rtl/flu_axi_slave.sv",
+    "rtl/flu_clock_divider.sv",
+    "rtl/flu_clock_gate.sv",
+    "rtl/flu_clock_mux.sv",
+    "rtl/flu_command.sv",
+    "rtl/flu_command_sequencer.sv",
+    "rtl/flu_compare_select.sv",
+    "rtl/flu_default_table.sv",
+    "rtl/flu_delete_queue.sv",
+    "rtl/flu_exception_queue.sv",
+    "rtl/flu_hash.sv",
+    "rtl/flu_hit_coalescer.sv",
+    "rtl/flu_insertion.sv",
+    "rtl/flu_key_filter.sv",
+    "rtl/flu_miss_arbiter.sv",
+    "rtl/flu_pipe.sv",
+    "rtl/flu_regfile_128x64.sv",
+    "rtl/flu_report.sv",
+    "rtl/flu_request.sv",
+    "rtl/flu_reset.sv",
+    "rtl/flu_result.sv",
+    "rtl/flu_secded_decoder.sv",
+    "rtl/flu_secded_encoder.sv",
+    "rtl/flu_sram_256x128.sv",
+    "rtl/flu_sram_256x32.sv",
+    "rtl/flu_sram_256x64.sv",
+    "rtl/flu_status.sv",
+    "rtl/flu_top.sv",
+    "rtl/flu_update.sv",
+    "rtl/flu_update_arbiter.sv",
+    "rtl/flu_update_receiver.sv",
+    "rtl/flu_way.sv",
+    "rtl/flu_write_history.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
-  "bench": {"top": "flu_tb", "files": ["tb/flu_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "flu_tb",
+    "files": [
+      "tb/flu_tb_pkg.sv",
+      "tb/flu_tb_scoreboard.sv",
+      "tb/flu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/flu_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "flu_pipe"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flu_top/config.mk", "sdc": ["constraints/flu_top.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": ["Hierarchical common bus multi-microcomputer system, section 3.2 (miss arbitration fairness mask)", "Broadcast memory multi-microprocessor system, appendix (broadcast writes to replicas)"]}
+  "flow": {
+    "config": "flow/flu_top/config.mk",
+    "sdc": [
+      "constraints/flu_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hierarchical common bus multi-microcomputer system, section 3.2 (miss arbitration fairness mask)",
+      "Broadcast memory multi-microprocessor system, appendix (broadcast writes to replicas)"
+    ]
+  }
 }

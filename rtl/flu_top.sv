@@ -390,7 +390,7 @@ module flu_top (
   // Lookup pipe 0
   flu_pipe u_pipe0 (
     .clk          (clk),
-    .rst_n        (rst_q_n),
+    .rst_n        (rst_n),
     .req_valid    (req0_valid),
     .req_ready    (req0_ready),
     .req_data     (req0_data),
@@ -425,7 +425,7 @@ module flu_top (
   // Lookup pipe 1
   flu_pipe u_pipe1 (
     .clk          (clk),
-    .rst_n        (rst_q_n),
+    .rst_n        (rst_n),
     .req_valid    (req1_valid),
     .req_ready    (req1_ready),
     .req_data     (req1_data),
@@ -460,7 +460,7 @@ module flu_top (
   // Lookup pipe 2
   flu_pipe u_pipe2 (
     .clk          (clk),
-    .rst_n        (rst_q_n),
+    .rst_n        (rst_n),
     .req_valid    (req2_valid),
     .req_ready    (req2_ready),
     .req_data     (req2_data),
@@ -495,7 +495,7 @@ module flu_top (
   // Lookup pipe 3
   flu_pipe u_pipe3 (
     .clk          (clk),
-    .rst_n        (rst_q_n),
+    .rst_n        (rst_n),
     .req_valid    (req3_valid),
     .req_ready    (req3_ready),
     .req_data     (req3_data),
