@@ -48,7 +48,8 @@ Top-level ports
    * - ``cfg_phase``
      - out
      - 1
-     - high in each ``clk`` cycle that ends on a ``clk_cfg`` rising edge; low while ``rst_n`` is asserted
+     - high in each ``clk`` cycle that ends on a ``clk_cfg`` rising edge; low from the cycle after the edge that
+       samples ``rst_n`` low until the ``clk_cfg`` domain leaves reset
    * - ``req<p>_valid``
      - in
      - 1

@@ -138,7 +138,15 @@ read in pair *r*, is handled as follows.
    write of its key or of its row from pair *r* on. Otherwise it writes the key with the default pointer, valid set and
    sticky clear, and its stamp is the current epoch.
 
-Insertions are pipelined so that one can be granted in every pair that the control plane leaves free.
+An insertion still waiting for its grant 16 pairs after its read pair is dropped, because the history no longer covers
+its read. The history records a write when the arbiter grants it, one update slot before the write is made, so every
+check made from the next cycle on sees it. "From pair *r* on" includes pair *r*, whose write is made after the lookup's
+read. Insertions are pipelined so that one can be granted in every pair that the control plane leaves free.
+
+The protocol was model-checked before this RTL was written (``doc/model_check.rst``). The models show that the grant-time
+key and row checks alone keep the table safe, and that the reservations and the filter only avoid wasted update slots.
+After every successful control-plane write of a valid key, software must read the key's other candidate rows from a
+pipe whose copy reads clean and delete any other copy of the key (see the ordering rules in ``doc/interface.rst``).
 
 Hit coalescer and aging scanner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,7 +166,10 @@ advances from 1 to 255, skipping 0, after every ``EPOCH_PERIOD`` sweeps. The sca
 and the activity map keeps recording hits while it is stopped.
 
 A delete candidate waits in a four-entry queue until every lookup that read before its stamp read has reported (8
-pairs), and is dropped if a hit report or a table write for its entry arrives in the meantime. Candidates that find the
+pairs), and is dropped if a hit report or a table write for its entry arrives in the meantime. The queue watches every
+table write event, and the arbiter holds back a delete of the row whose write is already on the update bus, so a write
+granted in the same cycle as the candidate is formed still drops it. A hit report that arrives in the scanner's
+decision cycle sets the activity bit again and blocks the candidate. Candidates that find the
 queue full are found again on a later sweep. A granted delete writes an all-zero entry and a zero stamp.
 
 Exception queue
