@@ -49,7 +49,7 @@ Top-level ports
      - out
      - 1
      - high in each ``clk`` cycle that ends on a ``clk_cfg`` rising edge; low from the cycle after the edge that
-       samples ``rst_n`` low until the ``clk_cfg`` domain leaves reset
+       samples ``rst_n`` low, and over the first ``clk_cfg`` edge after the block reset (see `Resets`_)
    * - ``req<p>_valid``
      - in
      - 1
@@ -552,8 +552,11 @@ writes are ignored until then, and ``RDATA`` keeps its value. Lookups, insertion
 the first ``clk_cfg`` edge that samples ``cfg_rst_n`` low.
 
 After ``rst_n`` is released, the block writes zero to every row of every macro. ``req<p>_ready`` first rises in a lookup
-slot at most 300 cycles after the release, and ``STATUS`` bit 0 is set from then on. Counting from the first ``clk`` edge *R* that samples ``rst_n`` high, the ``clk_cfg`` domain leaves reset at *R + 4*, and
-the first AXI4-Lite transfer is taken at the ``clk_cfg`` rising edge *R + 5*. ``exq_valid`` stays low until a record is queued.
+slot at most 300 cycles after the release, and ``STATUS`` bit 0 is set from then on. Counting from the first ``clk`` edge *R* that samples ``rst_n`` high, ``clk_cfg`` rises at *R + 1*, *R + 3*, *R + 5* and
+so on. The ``clk_cfg`` domain is cleared at *R + 1* and *R + 3* and leaves reset at *R + 4*. ``cfg_phase`` is low in the
+cycle that ends at *R + 1* and first high in the cycle that ends at *R + 3*, so the master can launch at *R + 3* and the
+first AXI4-Lite transfer is taken at *R + 5*. While the block is in reset, ``clk_cfg`` is stopped and the AXI4-Lite
+outputs keep their last values, which the master does not sample because ``cfg_phase`` is low. ``exq_valid`` stays low until a record is queued.
 
 Ordering rules
 --------------

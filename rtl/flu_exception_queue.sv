@@ -26,10 +26,18 @@ module flu_exception_queue (
   logic [2:0]       read_place;
   logic [2:0]       stored;
   logic             load_head;
-  logic             head_clk;
+  logic [2:0]       next_read_place;
+  logic [2:0]       stored_kept;
+  logic [2:0]       stored_taken;
 
   assign load_head = (stored != 3'd0) & (~exq_valid | exq_ready);
   assign exq_full = (stored == 3'(DEPTH)) & exq_valid;
+
+  // Prepare both outcomes of a read.
+  // exq_ready arrives late in the cycle, so it only selects between values that are ready beforehand.
+  assign next_read_place = (read_place == LAST) ? 3'd0 : read_place + 3'd1;
+  assign stored_kept = stored + {2'd0, exq_push};
+  assign stored_taken = stored_kept - 3'd1;
 
   // Step the pointers and the stored count
   always_ff @(posedge clk) begin
@@ -42,9 +50,9 @@ module flu_exception_queue (
         write_place <= (write_place == LAST) ? 3'd0 : write_place + 3'd1;
       end
       if (load_head) begin
-        read_place <= (read_place == LAST) ? 3'd0 : read_place + 3'd1;
+        read_place <= next_read_place;
       end
-      stored <= stored + {2'd0, exq_push} - {2'd0, load_head};
+      stored <= load_head ? stored_taken : stored_kept;
     end
   end
 
@@ -66,16 +74,12 @@ module flu_exception_queue (
     assign entry[place] = record;
   end
 
-  // Move the oldest record to the output
-  flu_clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (load_head),
-    .scan_en  (scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    exq_data <= entry[read_place];
+  // Move the oldest record to the output.
+  // The output register is not clock gated, because exq_ready would then have to meet the gate's earlier setup.
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      exq_data <= entry[read_place];
+    end
   end
 
   // Clear valid from the pin so that it drops in the cycle after the reset is sampled

@@ -40,9 +40,8 @@ module flu_reset (
   // one clk_cfg edge earlier than in silicon.
   assign cfg_reset_n = cfg_rst_q_n & cfg_hold_n[3];
 
-  // Open the AXI handshake outputs one cycle earlier, at the second clk_cfg edge, so that the master sees them
-  // change a full clk_cfg period before it samples.
-  assign cfg_port_enable = cfg_rst_q_n & cfg_hold_n[2];
+  // Close the AXI handshake outputs during a configuration reset
+  assign cfg_port_enable = cfg_rst_q_n;
 
   // Toggle the slot, lookup slot first
   always_ff @(posedge clk) begin
@@ -63,12 +62,14 @@ module flu_reset (
   end
 
   // Mark the cycles that end on a clk_cfg rising edge.
-  // The divider runs in step with the slot register, so the slot stands in for it here.
+  // The divider runs in step with the slot register, so the slot stands in for it here. The phase stays low over the
+  // first clk_cfg edge after the release, at which the domain's registers are cleared, so the master never samples the
+  // handshake outputs that the stopped clk_cfg left behind, and no clk register has to gate them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_phase <= 1'b0;
     end else begin
-      cfg_phase <= ~rst_q_n | slot;
+      cfg_phase <= cfg_hold_n[0] & slot;
     end
   end
 
