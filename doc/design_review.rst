@@ -20,116 +20,116 @@ name), models are in ``formal/`` and flow runs are recorded in ``runs/``.
        write ports, so hits are lost and live flows age out.
      - serious
      - Hits set bits in a 2,048-bit activity map; the scanner folds one word every second cycle per macro.
-     - COVER_1
+     - bench ``aging`` (activity folded, hit entries kept) and ``workload`` (four hits per pair)
    * - 2
      - The AXI4-Lite master's clock edges are not tied to the divider, so a master one ``clk`` cycle out of phase launches
        on the capture edge.
      - serious
      - Registered ``cfg_phase`` output marks the ``clk`` cycles that end on a ``clk_cfg`` edge.
-     - COVER_2
+     - bench ``registers`` and every run's AXI4-Lite master, which moves only on ``cfg_phase`` edges
    * - 3
      - With both resets asserted, the divider is held, ``cfg_rst_n`` never sees an edge, and the slave can leave reset with
        a response pending.
      - serious
      - A stretched copy of the block reset holds the ``clk_cfg`` domain over two of its edges after the release.
-     - COVER_3
+     - bench ``resets`` (both resets together) and ``random_resets``
    * - 4
      - The control plane writes key K in way 2 while pipe 0's earlier miss of K inserts it in way 0, so K has two copies.
      - serious
      - Control-plane writes enter the write history with their key, and an insertion whose key was written after its
        read pair is dropped. Conditional writes check the history.
-     - COVER_4
+     - bench ``ordering`` (control-plane write against a pending insertion of the same key); model M-5
    * - 5
      - Hit reports older than a sticky write refresh the stamp, and the sticky entry later ages out.
      - serious
      - A hit whose row was written since its read pair is dropped; a delete waits for every older report and is dropped
        if the entry is hit or written meanwhile.
-     - COVER_5
+     - bench ``aging`` (late hits, sticky entries never deleted); models M-8, P-D, P-E
    * - 6
      - Every 256th epoch is 0, the "never ages" stamp, so flows hit then stay for good.
      - serious
      - The epoch counts 1 to 255 and ages are taken modulo 255.
-     - COVER_6
+     - bench ``aging`` (epoch wrap); model P-F
    * - 7
      - The way count rule compared synthesized cells with a placed target, and six ways would need 59 macros and 3,072
        stamps.
      - serious
      - Only 3 and 4 ways are open, chosen by the placed count.
-     - COVER_7
+     - flow run ``runs/flu_pipe_first_placement.rst`` (four ways, placed count)
    * - 8
      - The top's 2.2% drop share is out of reach with single-point bumps every 100 um per rail.
      - serious
      - Bumps every 50 um per rail, offset by 25 um, each a pad-sized patch of feed points.
-     - COVER_8
+     - not yet run: the top's bumps and drop are part of the first full pass
    * - 9
      - Straps of 0.16 um or wider do not fit between reserved tracks.
      - moderate
      - Each M6 and M7 strap is a group of minimum-width lines on the three free tracks.
-     - COVER_9
+     - flow run ``runs/flu_pipe_first_placement.rst`` (straps drawn as pairs of minimum-width lines)
    * - 10
      - Two keys see one row free, and the second is picked before the first is written, so the first is lost.
      - moderate
      - Picked insertions reserve their row in the write history.
-     - COVER_10
+     - bench ``ordering`` (two keys on one row); model M-2
    * - 11
      - A full-bucket flow makes a new exception record on every packet.
      - moderate
      - The key stays in the filter, flagged, for ``EXCEPTION_HOLD`` pairs.
-     - COVER_11
+     - bench ``queues`` (exception hold, ``EXCEPTIONS`` count)
    * - 12
      - Flows seen before the secrets and defaults are written are inserted with pointer 0 for life.
      - minor
      - Insertion enable resets to 0.
-     - COVER_12
+     - bench ``ordering`` (insertion enable off)
    * - 13
      - A registered ready can be high at the edge that first samples the reset.
      - minor
      - A transfer taken at that edge is discarded, and ready is low from the next cycle.
-     - COVER_13
+     - bench ``resets`` (transfer at the edge that samples each reset)
    * - 14
      - A double-bit error in an empty row counts as occupied forever, and nothing reports where.
      - minor
      - The top latches the pipe, way and index of the last error of each kind. Row 16 changed the outcome: the row
        stays occupied until software rewrites it from a clean replica.
-     - COVER_14
+     - bench ``errors`` (error latches)
    * - 15
      - The partition's clock pin was placed on two edges.
      - minor
      - ``clk``, ``rst_n`` and the scan ports are on the partition's north edge.
-     - COVER_15
+     - ``scripts/check_floorplan.py`` (pin sides)
    * - 16
      - A double-bit error in one replica makes that pipe report a free way, and the insertion overwrites the intact entry
        in all four replicas.
      - serious
      - An uncorrectable row counts as occupied, and a miss whose lookup read one is never inserted. Software repairs the
        row from a replica that reads clean.
-     - COVER_16
+     - bench ``errors`` (a miss that read an uncorrectable row is not inserted); model M-1. The bench can only inject errors in all four replicas at once, so the one-replica case rests on the model
    * - 17
      - An insertion picked before a control-plane write to the same row overwrites it at its turn.
      - serious
      - At its grant an insertion is dropped if its row was written since its read pair, and its key leaves the filter.
-     - COVER_17
+     - bench ``ordering``; models M-2 and P-B
    * - 18
      - The control plane makes an entry sticky between the scanner's read and its write, and the scanner writes a live
        epoch over the zero stamp.
      - serious
      - A stamp byte written by a table update between the scanner's read and write is left out of the scanner's write.
-     - COVER_18
+     - model M-3; bench ``aging``
    * - 19
      - Hardware inserts key K in way 0 while software's conditional write of K to way 1 succeeds, so way 0's default
        action wins.
      - moderate
      - After every successful write, software reads the key's other candidate rows and deletes any other copy with a
        conditional write.
-     - COVER_19
+     - model M-4 and the software procedure; bench ``ordering``
    * - 20
      - Scan capture runs with ``clk_cfg`` taken from ``clk``, a configuration that neither timing mode checked.
      - moderate
      - The clock mux is selected by ``test_mode`` alone, and mode ``shift`` leaves ``scan_en`` free, so capture paths are
        timed with ``clk_cfg`` from ``clk``.
-     - COVER_20
+     - sign-off timing in mode ``shift`` (not yet run; the constraints leave ``scan_en`` free)
    * - 21
      - A block reset strands the AXI4-Lite master, which is stopped but not reset, with a read outstanding.
      - moderate
      - Either reset also resets the master's interface, and a transaction in progress is lost on both sides.
-     - COVER_21
+     - bench ``resets`` (the bench's master restarts with either reset)

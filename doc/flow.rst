@@ -38,7 +38,9 @@ The flow runs the constraints in mode ``flow``, which is mode ``func`` with ``sc
 sees the scan shift paths. ``flow/scan_timing.tcl`` gives the paths from ``scan_en`` ten cycles for setup and keeps
 their hold check at the launch edge, because ``scan_en`` is 0 in ``func`` and only changes in ``shift``, at the 10000
 ps clock. Paths into the ``SI`` pins keep the full clock rate, because the timer checks them in ``func`` as well. The
-file is the flow's own, and sign-off, which times ``func`` and ``shift`` apart, never reads it. After the clock tree, ``flow/after_cts.tcl`` reads the constraints again with ``clock_tree_built`` set, so
+file is the flow's own, and sign-off, which times ``func`` and ``shift`` apart, never reads it. Setup is repaired on
+placement parasitics after resizing (``flow/after_resize.tcl``), ahead of detailed placement, while hold waits for the
+clock tree. After the clock tree, ``flow/after_cts.tcl`` reads the constraints again with ``clock_tree_built`` set, so
 that the port budgets count from the built tree, and then repairs setup and hold at both corners.
 
 Constraints
@@ -95,7 +97,12 @@ the floorplan.
      -
      - 500
      - top budget 450 plus the port buffer
-   * - ``rst_n``, ``upd_*`` inputs
+   * - ``rst_n``
+     - 800
+     -
+     - the top's own budget of 500 at its ``rst_n`` port, and up to 290 of buffered wire to the farthest partition,
+       as measured at the top's placement. The partition samples the pin in one register.
+   * - ``upd_*`` inputs
      - 500
      -
      - top register (clock to output about 60) and up to 380 um of buffered wire to the farthest partition (about 45
@@ -103,8 +110,8 @@ the floorplan.
    * - ``upd_rvalid``, ``upd_rdata``, ``upd_rerr``, ``miss_*``, ``hit_*``, ``err_*``
      -
      - 550
-     - 380 um back to the top's registers (170), their setup (30), and the rest for the top's own logic; the
-       partition keeps 420 for a register and 130 um of wire to its north edge
+     - 380 um back to the top's registers (170) and their setup (30), with the rest for the top's own logic. The
+       partition keeps 420 for a register and 130 um of wire to its north edge.
    * - ``scan_*``, ``test_mode``
      - 500
      - 500
@@ -114,8 +121,8 @@ the floorplan.
      - 5000
      - half the shift period
 
-Minimum delays are 0 everywhere. There are no false or multicycle paths. The only exceptions are the case analysis on
-``test_mode`` and ``scan_en`` and the generated clock on the mux, and each has its reason above it in the file.
+Minimum delays are 0 everywhere. The constraint files have no false or multicycle paths. Their only exceptions are the
+case analysis on ``test_mode`` and ``scan_en`` and the generated clock on the mux, and each has its reason above it.
 
 Synthesis
 ---------
@@ -126,7 +133,7 @@ Synthesis maps to LVT only, because ABC given both flavours picks SLVT for over 
 through repair, and ``check_floorplan.py`` holds it to 28% of the cells. ``DFFHQx4``, which has no scan twin, is
 excluded as well. The platform sets ``DONT_USE_CELLS`` after the design's settings, so ``flow/common.mk`` overrides it,
 and it picks the list by step, since any target starts synthesis again when the RTL has changed. Synthesis is flat
-(``SYNTH_HIERARCHICAL = 0``): the pipe is registered at every stage boundary, so keeping modules buys no timing, and
+(``SYNTH_HIERARCHICAL = 0``). The pipe is registered at every stage boundary, so keeping modules buys no timing, and
 instance names keep their hierarchical paths for the scripts that look them up.
 
 .. list-table::
@@ -141,10 +148,10 @@ instance names keep their hierarchical paths for the scripts that look them up.
      - 19,358
      - 3,302
      - 2,762
-   * - ``flu_top``
-     - not yet run
-     -
-     -
+   * - ``flu_top`` (partitions as cells)
+     - 36,294
+     - 9,514
+     - 5,673
 
 Partition floorplan
 -------------------
@@ -207,7 +214,7 @@ The four partitions sit in a row, ``u_pipe0`` in the west, with 10 um channels b
 the south edge for the port buffers. A 48 um strip along the north edge holds the top's logic. Its macros sit near the
 centre: the default-action SRAM (``fakeram7_256x32``) 70 um west of it in ``MY``, and the two stamp register files
 (``fakeregfile_128x64``) 60 um east of it in ``R0``, so that all pins face the update arbiter between them. A 10 um
-column east of pipe 3 takes the exception queue. With the first partition this gives a die of 767.6 by 226.3 um.
+column east of pipe 3 takes the exception queue. With the first partition this gives a die of 767.6 by 225.7 um.
 
 The south edge carries, for each pipe 0 to 3, the request and result ports at the partition pins' positions, and then
 ``exq_valid``, ``exq_ready`` and ``exq_data`` LSB first from the end of pipe 3's pins to the east corner (910 pins).
@@ -329,8 +336,9 @@ the drop.
 Checks
 ------
 
-``make ci-pipe`` places ``flu_pipe`` through global placement and runs ``flow/ci_check.tcl`` on the result, and
-``flow/ci_verdict.py`` passes only when every check reports PASS and the session finishes.
+``make ci-pipe`` places ``flu_pipe`` through global placement and runs ``flow/ci_check.tcl`` on the result, once for
+each of the modes ``func``, ``shift`` and ``flow``. ``flow/ci_verdict.py`` passes only when every check reports PASS
+in every mode and every session finishes.
 
 .. list-table::
    :header-rows: 1
@@ -359,26 +367,38 @@ when the checks fail.
 First placement
 ---------------
 
+Figures rest on placement parasitics, ideal clocks, typical-only SRAM views and, at the top, the partition's timing
+model, so they are estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - ``flu_pipe``, placed (estimate, ideal clocks)
-     - slow corner
-     - fast corner
-   * - setup WNS, ``func``
-     - +148 ps
-     - +280 ps
-   * - setup WNS, ``shift``
-     - +4520 ps
-     - +4668 ps
-   * - hold WNS, before the tree and hold repair
-     - +14 ps
-     - -10 ps (SRAM ``wd_in`` pins)
-   * - cells, utilization
-     - 24,970 cells
+   * - placed
+     - ``flu_pipe``
+     - ``flu_top``
+   * - cells
+     - 24,920
+     - 48,214
+   * - utilization
      - 53.0%
+     - 76.2% (partitions included)
+   * - setup WNS, func, slow corner
+     - +150 ps
+     - +5 ps
+   * - setup WNS, func, fast corner
+     - +270 ps
+     - +145 ps
+   * - setup WNS, shift, slow corner
+     - +4105 ps
+     - +3747 ps
+   * - hold WNS, fast corner, before hold repair
+     - -9 ps (SRAM ``wd_in`` pins)
+     - -2 ps
+   * - run time from synthesis
+     - 7 minutes
+     - 14 minutes, with the partition's views
 
-The run took 5.4 minutes from synthesis to placement. Global routing of the placed partition, run only as a probe,
-used 20% of the resources with 95 overflowing edges, most of them on M6 and M4. The top has not been synthesized
-yet, because two of its RTL units are still missing.
+The top's worst paths all sit in the exception queue, between ``exq_ready``, its registers and ``exq_valid``, against
+the 550 ps budget, and vary by some 20 ps from one placement to the next. Global routing of the placed partition, run only as
+a probe, used 20% of the resources with 95 overflowing edges, most of them on M6 and M4.

@@ -3,9 +3,9 @@ include = "signoff/flu_pipe.limits.toml"
 design = "designs/flu_pipe.json"
 
 [files]
-synth = "build/flu_pipe/synth.v"
-odb = "build/flu_pipe/final.odb"
-gds = "build/flu_pipe/final.gds"
+synth = "build/flow/results/asap7/flu_pipe/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/flu_pipe/base/6_final.odb"
+gds = "build/flow/results/asap7/flu_pipe/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +28,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Port budgets, derived from the top's in doc/flow.rst
+[[timing.port]]
+name = ["req_valid", "req_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -4,9 +4,9 @@ design = "designs/flu_top.json"
 patience = 4
 
 [files]
-synth = "build/flu_top/synth.v"
-odb = "build/flu_top/final.odb"
-gds = "build/flu_top/final.gds"
+synth = "build/flow/results/asap7/flu_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/flu_top/base/6_final.odb"
+gds = "build/flow/results/asap7/flu_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,9 +33,9 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "flu_pipe"
-lef = "build/flu_pipe/views/flu_pipe.lef"
-gds = "build/flu_pipe/final.gds"
-lib = { slow = "build/flu_pipe/views/flu_pipe_slow.lib", fast = "build/flu_pipe/views/flu_pipe_fast.lib" }
+lef = "build/flow/flu_pipe/base/abstract/flu_pipe.lef"
+gds = "build/flow/results/asap7/flu_pipe/base/6_final.gds"
+lib = { slow = "build/flow/flu_pipe/base/abstract/flu_pipe_slow.lib", fast = "build/flow/flu_pipe/base/abstract/flu_pipe_fast.lib", typical = "build/flow/flu_pipe/base/abstract/flu_pipe_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,88 @@
+# flu_pipe constraints
+
+source /opt/signoff/sdc.tcl
+
+# Mode selection
+# The flow runs mode flow, which is func with scan_en left free so that shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift flow}} {
+    error "flu_pipe.sdc: unknown mode $mode"
+}
+set shift [expr {$mode eq "shift"}]
+
+# clk
+set period [expr {$shift ? 10000 : 1000}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+if {$mode eq "func"} {
+    # Hold scan and test mode off in functional operation.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "flow"} {
+    # Hold test mode off, and leave scan_en free so that the flow also repairs shift paths.
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Hold test mode on in shift. scan_en stays free, so capture is timed too.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so they get twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Drivers and loads
+# Abstract views are written without a driving cell, because the model would count it into every arc.
+if {![info exists ::env(FLU_ABSTRACT)] || !$::env(FLU_ABSTRACT)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets
+set outside [at_mean_arrival clk]
+set half [expr {$period / 2}]
+
+set request_in [get_ports {req_valid req_data[*]}]
+set request_out [get_ports req_ready]
+set result_out [get_ports {res_valid res_data[*]}]
+set north_in [get_ports {upd_valid upd_op[*] upd_way[*] upd_index[*] upd_data[*]}]
+set reset_in [get_ports rst_n]
+set north_out [get_ports {upd_rvalid upd_rdata[*] upd_rerr[*] miss_* hit_* err_*}]
+set test_in [get_ports {scan_en test_mode scan_in[*]}]
+set test_out [get_ports {scan_out[*]}]
+
+if {$shift} {
+    set_input_delay {*}$outside -max $half [concat $request_in $north_in $reset_in $test_in]
+    set_output_delay {*}$outside -max $half [concat $request_out $result_out $north_out $test_out]
+} else {
+    # Request and result, 50 ps beyond the top budgets for the port buffer strip
+    set_input_delay {*}$outside -max 450 $request_in
+    set_output_delay {*}$outside -max 450 $request_out
+    set_output_delay {*}$outside -max 500 $result_out
+
+    # Update bus and reports, to and from top registers up to 380 um away
+    set_input_delay {*}$outside -max 500 $north_in
+    set_output_delay {*}$outside -max 550 $north_out
+
+    # Block reset, straight from the top's port with its budget of 500 and up to 290 ps of buffered wire
+    set_input_delay {*}$outside -max 800 $reset_in
+
+    # Scan and test pins
+    set_input_delay {*}$outside -max $half $test_in
+    set_output_delay {*}$outside -max $half $test_out
+}
+set_input_delay {*}$outside -min 0 [concat $request_in $north_in $reset_in $test_in]
+set_output_delay {*}$outside -min 0 [concat $request_out $result_out $north_out $test_out]

@@ -1,0 +1,18 @@
+# flu_pipe flow settings
+
+export DESIGN_NAME = flu_pipe
+export DESIGN_NICKNAME = flu_pipe
+export FLU_LEVEL = pipe
+export FLU_MACROS = fakeram_256x128 fakeram_256x64
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Constraints
+export SDC_FILE = $(FLU_ROOT)/constraints/flu_pipe.sdc
+export FLU_SDC = $(SDC_FILE)
+
+# Floorplan and routing rules
+export MAX_ROUTING_LAYER = M6
+export FLU_CLOCK_LAYERS = M5-M6
+export FLU_RESERVED_LAYER = M6
+export FLU_SCAN_CHAINS = 4
+export PLACE_DENSITY = 0.62

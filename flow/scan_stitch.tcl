@@ -1,0 +1,213 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(FLU_SCAN_CHAINS)
+set band [expr {2 * [$block getDbUnitsPerMicron]}]
+set ::scan_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+
+# Order flops in bands of rows, north to south or back, alternating east and west
+proc serpentine {flops southward band} {
+    set rows {}
+    foreach flop $flops {
+        lassign $flop x y inst
+        dict lappend rows [expr {$y / $band}] $flop
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if {$southward} {
+        set keys [lreverse $keys]
+    }
+    set ordered {}
+    set eastward 1
+    foreach key $keys {
+        set row [lsort -integer -index 0 [dict get $rows $key]]
+        if {!$eastward} {
+            set row [lreverse $row]
+        }
+        lappend ordered {*}$row
+        set eastward [expr {!$eastward}]
+    }
+    return $ordered
+}
+
+# Cut a list into parts whose sizes differ by one at most
+proc split_even {items parts} {
+    set result {}
+    set start 0
+    set count [llength $items]
+    for {set part 0} {$part < $parts} {incr part} {
+        set end [expr {($part + 1) * $count / $parts}]
+        lappend result [lrange $items $start [expr {$end - 1}]]
+        set start $end
+    }
+    return $result
+}
+
+# Add a placed buffer from one net to a new one
+proc add_buffer {name input location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::scan_buffer $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Remove a tie cell or buffer that now drives nothing, and what fed only it
+proc remove_dead {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
+    set input [$driver findITerm A]
+    set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    remove_dead $upstream
+}
+
+# Find the buffered net of an input port, adding the buffer if the port has none
+proc port_source {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set output [[[lindex $loads 0] getInst] findITerm Y]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create [ord::get_db_block] ${name}_scan_net]
+        }
+        return [$output getNet]
+    }
+    if {[llength $loads]} {
+        error "scan: port $name already drives logic"
+    }
+    return [add_buffer [regsub -all {\W} ${name}_buffer _] $net [pin_location $bterm]]
+}
+
+# Drive an output port from a net through a new buffer
+proc drive_port {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    set output [add_buffer [regsub -all {\W} ${name}_buffer _] $net [pin_location $bterm]]
+    $bterm connect $output
+    remove_dead $old
+}
+
+proc pin_location {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# Whether a net reaches an output port, through buffers only
+proc reaches_port {net name} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $name} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# Net on a flop's QN, made if the flop had none
+proc output_net {inst} {
+    set pin [$inst findITerm QN]
+    if {[$pin getNet] eq "NULL"} {
+        $pin connect [odb::dbNet_create [ord::get_db_block] [regsub -all {\W} [$inst getName] _]_qn]
+    }
+    return [$pin getNet]
+}
+
+# Link a list of flops from a source net, returning the last flop's output net
+proc link_chain {insts source} {
+    foreach inst $insts {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $source
+        set source [output_net $inst]
+    }
+    return $source
+}
+
+# Gather the scan flops
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops [list {*}[$inst getLocation] $inst]
+    }
+}
+if {[llength $flops] < $chain_count} {
+    error "scan: [llength $flops] scan flops for $chain_count chains"
+}
+set flops [lsort -integer -index 0 $flops]
+
+# Stitch the partition chains, each down the west half of its stripe and back up the east half
+# A chain must not end on a synchronizer's first stage, so such a flop trades places with the one before it.
+set sync_pattern [expr {[info exists ::env(FLU_SYNC_FIRST_STAGE)] ? $::env(FLU_SYNC_FIRST_STAGE) : ""}]
+if {$::env(FLU_LEVEL) eq "pipe"} {
+    set chain 0
+    foreach stripe [split_even $flops $chain_count] {
+        lassign [split_even $stripe 2] west east
+        set order [concat [serpentine $west 1 $band] [serpentine $east 0 $band]]
+        set insts [lmap flop $order {lindex $flop 2}]
+        set last [lindex $insts end]
+        if {$sync_pattern ne "" && [string match $sync_pattern [$last getName]]} {
+            set insts [lreplace $insts end-1 end $last [lindex $insts end-1]]
+        }
+        set output [link_chain $insts [port_source "scan_in\[$chain\]"]]
+        drive_port "scan_out\[$chain\]" $output
+        puts "scan: chain $chain has [llength $insts] flops"
+        incr chain
+    }
+}
+
+# Stitch each top segment in front of its partition chain
+# Chain 4p + k runs from the top port through its share of the top flops into partition p's chain k, whose
+# output reaches the top port in the RTL.
+if {$::env(FLU_LEVEL) eq "top"} {
+    set chain 0
+    foreach segment [split_even $flops $chain_count] {
+        set partition [expr {$chain / 4}]
+        set inner [expr {$chain % 4}]
+        set pipe [$block findInst u_pipe$partition]
+        if {$pipe eq "NULL"} {
+            error "scan: no partition u_pipe$partition"
+        }
+        set entry [$pipe findITerm "scan_in\[$inner\]"]
+        set old [$entry getNet]
+        $entry disconnect
+        set insts [lmap flop [serpentine $segment 1 $band] {lindex $flop 2}]
+        set output [link_chain $insts [port_source "scan_in\[$chain\]"]]
+        $entry connect $output
+        remove_dead $old
+        set exit [[$pipe findITerm "scan_out\[$inner\]"] getNet]
+        if {![reaches_port $exit "scan_out\[$chain\]"]} {
+            error "scan: u_pipe$partition scan_out\[$inner\] does not reach scan_out\[$chain\]"
+        }
+        puts "scan: chain $chain has [llength $insts] top flops and partition $partition chain $inner"
+        incr chain
+    }
+}

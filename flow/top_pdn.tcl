@@ -1,0 +1,47 @@
+# Top power grid
+
+source $::env(FLU_PARAMETERS)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the top's own cells
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Lay each M7 strap as a pair of minimum-width lines between reserved tracks
+# Reserved M7 tracks lie at 0.016 + 0.256 k um from the die origin. A strap takes the first and third free track of
+# one period, and VSS the period after VDD.
+set core_x [lindex $::floorplan(core) 0]
+set period 0.256
+set first [expr {0.016 + $period * (int(($core_x - 0.016) / $period) + 1) - $core_x}]
+foreach line {1 3} {
+    set offset [expr {$first + 0.064 * $line}]
+    add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch $::floorplan(strap_pitch) -offset $offset -nets VDD
+    set vss_offset [expr {$offset + $period}]
+    add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch $::floorplan(strap_pitch) -offset $vss_offset -nets VSS
+}
+
+# Mesh
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM and register file grid
+# The macros are 8.36 um wide, narrower than the core's M5 pitch, so they get M5 straps of their own.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+    -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
