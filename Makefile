@@ -18,7 +18,8 @@ TOP_RESULTS = $(BUILD)/results/asap7/flu_top/$(VARIANT)
 TOP_REPORTS = $(BUILD)/reports/asap7/flu_top/$(VARIANT)
 ABSTRACT = $(BUILD)/flu_pipe/$(VARIANT)/abstract
 
-.PHONY: synth-pipe floorplan-pipe place-pipe abstract-pipe synth-top floorplan-top place-top
+.PHONY: synth-pipe floorplan-pipe place-pipe cts-pipe clock-report-pipe grt-pipe route-pipe abstract-pipe
+.PHONY: synth-top floorplan-top place-top
 .PHONY: ci-pipe ci-pipe-bad check-floorplan check-floorplan-bad clean-flow
 
 # Synthesis
@@ -44,6 +45,20 @@ place-pipe: floorplan-pipe
 
 place-top: floorplan-top
 	$(ORFS_TOP) place
+
+# Clock tree
+cts-pipe: place-pipe
+	$(ORFS_PIPE) cts
+
+clock-report-pipe:
+	$(ORFS_PIPE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report FLU_STAGE=4_cts
+
+# Routing
+grt-pipe: cts-pipe
+	$(ORFS_PIPE) grt
+
+route-pipe: grt-pipe
+	$(ORFS_PIPE) route
 
 # Partition views for the top
 abstract-pipe: place-pipe

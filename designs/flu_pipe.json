@@ -67,7 +67,16 @@
     "seconds": 40,
     "instance": "dut.u_pipe0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=errors",
+      "+test=ordering",
+      "+test=queues",
+      "+test=aging",
+      "+test=resets",
+      "+test=transfer_resets",
+      "+test=random_resets +seed=1",
+      "+test=random_resets +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -378,27 +378,28 @@ model, so they are estimates.
      - ``flu_pipe``
      - ``flu_top``
    * - cells
-     - 24,920
-     - 48,214
+     - 24,943
+     - 48,209
    * - utilization
      - 53.0%
      - 76.2% (partitions included)
    * - setup WNS, func, slow corner
-     - +150 ps
-     - +5 ps
+     - +97 ps
+     - +2 ps
    * - setup WNS, func, fast corner
-     - +270 ps
-     - +145 ps
+     - +143 ps
+     - +140 ps
    * - setup WNS, shift, slow corner
-     - +4105 ps
-     - +3747 ps
+     - +4183 ps
+     - +3718 ps
    * - hold WNS, fast corner, before hold repair
      - -9 ps (SRAM ``wd_in`` pins)
-     - -2 ps
+     - -10 ps
    * - run time from synthesis
      - 7 minutes
      - 14 minutes, with the partition's views
 
-The top's worst paths all sit in the exception queue, between ``exq_ready``, its registers and ``exq_valid``, against
-the 550 ps budget, and vary by some 20 ps from one placement to the next. Global routing of the placed partition, run only as
-a probe, used 20% of the resources with 95 overflowing edges, most of them on M6 and M4.
+The partition's worst paths are ``req_ready`` and ``res_valid``, which the RTL gates with the sampled reset on their
+way to the pins. The top's worst paths all sit in the exception queue, between ``exq_ready``, its registers and
+``exq_valid``, against the 550 ps budget, and vary by some 20 ps from one placement to the next. Global routing of the
+placed partition, run only as a probe, used 20% of the resources with 95 overflowing edges, most of them on M6 and M4.

@@ -54,7 +54,7 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["*"]

@@ -16,3 +16,8 @@ export FLU_CLOCK_LAYERS = M5-M6
 export FLU_RESERVED_LAYER = M6
 export FLU_SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.62
+
+# Clock tree and routing
+export PRE_CTS_TCL = $(FLU_ROOT)/flow/before_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/before_global_route.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLU_ROOT)/flow/pipe_channels.tcl

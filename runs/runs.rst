@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup and hold WNS at the stage reached, slow corner for
+setup and fast corner for hold, in mode ``func``. Figures at placement rest on placement parasitics, ideal clocks and
+typical-only SRAM views, so they are estimates. Records of each run are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 10 10 8 8 10 8
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - pipe place 1
+     - flu_pipe
+     - placement
+     - +148
+     - 0
+     - -10
+     - not run
+     - not run
+     - 3,187 cell area, 51.2% util
+     - ``flu_pipe_first_placement.rst``
+   * - pipe place 2
+     - flu_pipe
+     - placement
+     - +97
+     - 0
+     - -9
+     - not run
+     - not run
+     - 53.0% util, 24,943 cells
+     - ``flu_pipe_first_placement.rst``
+   * - top place 1
+     - flu_top
+     - placement
+     - -196
+     - -1,722
+     - -1
+     - not run
+     - not run
+     - 48,061 cells
+     - ``flu_top_first_placement.rst``
+   * - top place 2
+     - flu_top
+     - placement
+     - -14
+     - -14
+     - not run
+     - not run
+     - not run
+     - 47,963 cells
+     - ``flu_top_first_placement.rst``
+   * - top place 3
+     - flu_top
+     - placement
+     - +2
+     - 0
+     - -10
+     - not run
+     - not run
+     - 48,209 cells, 76.2% util
+     - ``flu_top_first_placement.rst``
+
+Hold figures are before clock tree synthesis and hold repair, which have not been run yet.
