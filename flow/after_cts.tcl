@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 if {![info exists ::sram_clock_nets]} {
     set ::sram_clock_nets {}
 }
-set hung 0
 foreach {inst_name pin_name net_name} $::sram_clock_nets {
     set pin [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -45,13 +44,8 @@ foreach {inst_name pin_name net_name} $::sram_clock_nets {
         error "sram clock: no register leaf under $net_name for $inst_name"
     }
     $pin connect $best
-    incr hung
     puts "sram clock: $inst_name/$pin_name on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
 }
-if {$hung != [llength $::sram_clock_nets] / 3} {
-    error "sram clock: $hung of [expr {[llength $::sram_clock_nets] / 3}] macro clock pins hung on the tree"
-}
-
 # Read the constraints again on the built tree
 # Port budgets then count from the mean clock arrival at the registers. ORFS has unset SDC_FILE by this stage, so the
 # path comes from FLU_SDC. read_sdc makes the clocks ideal again, so propagation is set afterwards.

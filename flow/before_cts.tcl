@@ -3,8 +3,8 @@
 source $::env(FLU_ROOT)/flow/before_legalize.tcl
 
 # Estimate clock wires on M5
-# The platform default of 51 ohm/um is a thin-layer figure. The trunk is held to M5 and M6, so the tree builder
-# would otherwise over-buffer and over-estimate insertion delay.
+# The platform estimates clock wire at 51 ohm/um, while M5 has 19. The trunk is held to M5 and M6, so the default
+# would size the tree for wire that it never uses.
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the clock net

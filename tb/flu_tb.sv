@@ -2048,18 +2048,22 @@ module flu_tb;
   logic [95:0] aging_kept [$];
   int id_scratch = 0;
 
-  // Hit the busy entries in one pair on four pipes, then the sticky and revived ones
-  task automatic aging_hits(input int cycles);
-    longint stop;
+  bit aging_hitting = 1'b0;
+
+  // Hit the busy entries in one pair on four pipes, then the sticky and revived ones, until stopped
+  task automatic aging_hitter();
     int id;
-    stop = edge_count + cycles;
-    while (edge_count < stop) begin
+    while (aging_hitting) begin
       for (int p = 0; p < 4; p++) send_request(p, aging_busy[p], 16'h61, id);
       tick(2);
       for (int p = 0; p < 2; p++) send_request(p, aging_sticky[p], 16'h62, id);
       foreach (aging_kept[n]) send_request(2 + n % 2, aging_kept[n], 16'h63, id);
       tick(160);
     end
+  endtask
+
+  task automatic aging_hits(input int cycles);
+    tick(cycles);
   endtask
 
   // A delete may only follow an epoch at which the idle entries had reached the limit
@@ -2114,6 +2118,10 @@ module flu_tb;
     write_register(REG_CONTROL, 32'h2);
     enabled_edge = write_edge_of[write_ids];
     board.set_enable(enabled_edge, 1'b0);
+    aging_hitting = 1'b1;
+    fork
+      aging_hitter();
+    join_none
     aging_hits(560);
     revived = free_key(8'd2, 3);
     write_entry(3, board.index_of(revived, 3), revived, 9'd4, 1'b1, 1'b0);
@@ -2170,6 +2178,7 @@ module flu_tb;
     foreach (aging_busy[n]) expect_hit(n, aging_busy[n], 1'b1, "entry hit in every epoch");
     foreach (aging_sticky[n]) expect_hit(n, aging_sticky[n], 1'b1, "sticky entry");
     expect_hit(1, revived, 1'b1, "entry kept by its late hit");
+    aging_hitting = 1'b0;
     write_register(REG_CONTROL, 32'h0);
   endtask
 
