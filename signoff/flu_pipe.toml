@@ -23,6 +23,14 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# The top's macros, which the bench of the whole block also holds
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

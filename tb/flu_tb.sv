@@ -2169,12 +2169,13 @@ module flu_tb;
       write_entry(n % 4, board.index_of(racing[n], n % 4), racing[n], 9'd5, 1'b1, 1'b0);
     end
     aging_hits(3 * 256);
+    // A rewrite restarts the entry's age, so it cannot be due again before two more epochs
     for (int n = 0; n < 12; n++) begin
       write_entry(n % 4, board.index_of(racing[n], n % 4), racing[n], 9'd6, 1'b1, 1'b0);
+      tick(40);
+      expect_hit(n % 4, racing[n], 1'b1, "entry rewritten while due for deletion");
       tick($urandom_range(0, 12));
     end
-    aging_hits(60);
-    foreach (racing[n]) expect_hit(n % 4, racing[n], 1'b1, "entry rewritten while due for deletion");
     foreach (aging_busy[n]) expect_hit(n, aging_busy[n], 1'b1, "entry hit in every epoch");
     foreach (aging_sticky[n]) expect_hit(n, aging_sticky[n], 1'b1, "sticky entry");
     expect_hit(1, revived, 1'b1, "entry kept by its late hit");
