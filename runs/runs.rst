@@ -70,4 +70,26 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 48,209 cells, 76.2% util
      - ``flu_top_first_placement.rst``
 
-Hold figures are before clock tree synthesis and hold repair, which have not been run yet.
+   * - pipe route 1
+     - flu_pipe
+     - global route (stopped)
+     - +4
+     - not read
+     - -15
+     - 5-9k gcells, not converging
+     - not run
+     - 2,262 hold buffers
+     - ``flu_pipe_clock_and_route.rst``
+   * - pipe route 3
+     - flu_pipe
+     - detailed route (stopped in pass 3)
+     - -8
+     - not read
+     - +9
+     - 0
+     - 513 after pass 3
+     - 54% util, 2,607 hold buffers
+     - ``flu_pipe_clock_and_route.rst``
+
+Placement rows give hold before clock tree synthesis and hold repair. The route rows rest on global-route parasitics
+and typical-only SRAM views. No level has been routed to completion yet.

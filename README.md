@@ -15,8 +15,10 @@ The picture is the placed top (`make place-top`, commit and run as in the table 
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size. Clock trees, routing, GDS and
-the full `signoff run` are the next milestone. Figures below come from the commit that holds this README and the runs
+The design is **not signed off**. Both levels are synthesized and placed at full size, and every testbench run passes
+on the RTL. The partition has a clock tree and a global route with no overflow (`runs/flu_pipe_clock_and_route.rst`),
+but its detailed route was stopped at 513 violations. Routing of both levels, GDS and the full `signoff run` are the
+next milestone. Figures below come from the commit that holds this README and the runs
 recorded in `runs/runs.rst`. Timing at placement rests on placement parasitics, ideal clocks and typical-only SRAM
 views, so it is an estimate.
 
@@ -33,7 +35,8 @@ views, so it is an estimate.
 | SLVT share | at most 28% of cells | 0% at placement | `scripts/check_floorplan.py` |
 | cells, `flu_pipe` | 25,000 planned | 24,943 placed (19,358 synthesized) | flow run |
 | cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 48,209 placed (36,294 synthesized) | flow run |
-| clock skew, insertion delay | 100 ps, 600 ps (710 through the divider) | not run yet | |
+| clock skew, insertion delay, `flu_pipe` alone | 100 ps, 600 ps (710 through the divider) | registers 75 ps, 340 ps at SS; 152 ps with the SRAM clock pins (open) | `runs/flu_pipe_clock_and_route.rst`, estimate |
+| clock skew and insertion flat across both levels | as above | not run yet | |
 | setup and hold at SS and FF, routed | met | not run yet | |
 | static IR drop | 0.8% partition, 2.2% top | estimate only (`doc/flow.rst`) | |
 | rule report (reserved tracks, trunk layers, padding) | zero faults | not run on a routed database yet | |
@@ -43,8 +46,9 @@ protocol model check (`make model`, `doc/model_check.rst`), the reference model 
 testbench, the constraints, and placement of both levels. `signoff run --only lock,design,bench` is run in CI at both
 levels, and `signoff run --early` passes at both levels.
 
-What is open is listed in `signoff/pending` and `tb/pending`, with the reasons. In short: clock trees, routing, GDS and
-the full sign-off of both levels; coverage; the top is larger than planned (its write history and filter hold 16 full
+What is open is listed in `signoff/pending`, with the reasons. In short: routing, GDS and the full sign-off of both
+levels; coverage; the `rst_n` budget of the partition, which cannot meet setup and hold at once after the clock tree;
+the SRAM clock pins, which sit up to 62 um from their tree leaf; the top is larger than planned (its write history and filter hold 16 full
 keys each, and its activity map is 2,048 flops); the exception queue sits beside pipe 3's channel rather than in its own
 column east of pipe 3.
 
