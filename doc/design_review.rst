@@ -60,7 +60,7 @@ name), models are in ``formal/`` and flow runs are recorded in ``runs/``.
      - The top's 2.2% drop share is out of reach with single-point bumps every 100 um per rail.
      - serious
      - Bumps every 50 um per rail, offset by 25 um, each a pad-sized patch of feed points.
-     - not yet run: the top's bumps and drop are part of the first full pass
+     - estimate of the drop per level in ``doc/flow.rst``; the sign-off drop with bumps as feed points is not run yet
    * - 9
      - Straps of 0.16 um or wider do not fit between reserved tracks.
      - moderate
