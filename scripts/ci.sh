@@ -29,9 +29,9 @@ step() {
 # Reference model
 step model python3 -m pytest -p no:cacheprovider -q tests/test_model.py
 
-# Sign-off of sources, bench and mutants at each level
-step signoff_pipe_bench signoff run signoff/flu_pipe.toml --only lock,design,bench -j 8 --out "$logs/signoff_pipe_bench"
-step signoff_top_bench signoff run signoff/flu_top.toml --only lock,design,bench,mutants -j 8 --out "$logs/signoff_top_bench"
+# Sign-off of sources, bench, coverage and mutants at each level
+step signoff_pipe_bench signoff run signoff/flu_pipe.toml --only lock,design,bench,coverage -j 8 --out "$logs/signoff_pipe_bench"
+step signoff_top_bench signoff run signoff/flu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$logs/signoff_top_bench"
 
 # Flow through global placement of the partition, with its checks
 step flow_pipe make ci-pipe
@@ -45,7 +45,7 @@ step floorplan_bad make check-floorplan-bad
 
 # Constraints and taps before routing, at every level
 step early_pipe make early-pipe
-step early_top make early-top
+step early_top make early-top ABSTRACT_STAGE=3_place
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

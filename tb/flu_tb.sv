@@ -1210,6 +1210,19 @@ module flu_tb;
     lookup(1, key, observed);
     if (observed[16]) report_failure("a deleted key still hits");
 
+    // Read both banks of every way from every pipe
+    $display("commands: both banks of each way, read from every pipe");
+    for (int w = 0; w < 4; w++) begin
+      int low_row;
+      low_row = $urandom_range(0, 255);
+      write_entry(w, low_row, dummy_key(), 9'(low_row), 1'b1, 1'b0);
+      write_entry(w, low_row + 256, dummy_key(), 9'(low_row + 1), 1'b1, 1'b0);
+      for (int p = 0; p < 4; p++) begin
+        check_row(w, low_row, p, row);
+        check_row(w, low_row + 256, p, row);
+      end
+    end
+
     // The second command is ignored if it arrives while the first is busy; which of the two happened is settled by
     // reading the row back.
     $display("commands: back-to-back commands");
@@ -1545,6 +1558,37 @@ module flu_tb;
     return {$urandom(), $urandom(), $urandom()} | 96'h1;
   endfunction
 
+  // Both halves of ERRORS, driven past 65,535 by a key whose rows hold two corrected and two uncorrectable errors
+  task automatic send_error_lookups(input logic [95:0] key, input int count);
+    int id;
+    for (int n = 0; n < count; n++) send_request(n % 4, key, 16'h68, id);
+    drain_requests();
+    tick(20);
+  endtask
+
+  task automatic test_error_saturation();
+    logic [95:0] key;
+    logic [31:0] errors_start;
+    logic [31:0] errors;
+    bit occupied;
+
+    $display("errors: saturation of ERRORS");
+    do begin
+      key = random_key(8'd5);
+      occupied = 1'b0;
+      for (int w = 0; w < 4; w++) occupied |= board.settled_value(w * ROWS + board.index_of(key, w)) != 0;
+    end while (occupied);
+    for (int w = 0; w < 4; w++)
+      command(OP_RAW_WRITE, w, 0, board.index_of(key, w), (w < 2) ? 128'h1 << (20 * w + 3) : 128'h3 << (30 * w));
+    read_register(REG_ERRORS, errors_start);
+    send_error_lookups(key, 4096);
+    errors = errors_start + {16'd8192, 16'd8192};
+    expect_register(REG_ERRORS, 32'hFFFF_FFFF, errors, "ERRORS after 4096 lookups with four errors each");
+    send_error_lookups(key, 28672);
+    expect_register(REG_ERRORS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "ERRORS past 65,535 of each kind");
+    for (int w = 0; w < 4; w++) command(OP_WRITE_MATCH, w, 0, board.index_of(key, w), '0);
+  endtask
+
   // Single and double errors, injected by raw writes
   task automatic test_errors();
     logic [95:0] key;
@@ -1651,6 +1695,7 @@ module flu_tb;
                     "ERROR_CORRECTED after an empty-row error");
     check_row(2, board.index_of(other, 2), 0, row);
     command(OP_WRITE_MATCH, 2, 0, board.index_of(other, 2), '0);
+    test_error_saturation();
     test_lookup_vectors();
   endtask
 
@@ -2016,6 +2061,17 @@ module flu_tb;
     if (exq_received.size() != 18 || exq_received[17][95:0] != held[1])
       report_failure("the oldest held key was not evicted by a new one");
 
+    // Probe every filter entry with its own key
+    $display("queues: every held key once more");
+    for (int n = 3; n <= 17; n++) begin
+      expect_hit(n % 4, held[n], 1'b0, "held key");
+      tick(24);
+    end
+    expect_hit(2, held[1], 1'b0, "key held again after its eviction");
+    tick(24);
+    if (exq_received.size() != 18)
+      report_failure($sformatf("%0d records after the 16 held keys missed again, 18 expected", exq_received.size()));
+
     $display("queues: full exception queue");
     exq_ready_mode = 0;
     exq_received.delete();
@@ -2181,6 +2237,161 @@ module flu_tb;
     expect_hit(1, revived, 1'b1, "entry kept by its late hit");
     aging_hitting = 1'b0;
     write_register(REG_CONTROL, 32'h0);
+    tick(200);
+    drain_requests();
+
+    test_aging_neighbours();
+    test_activity_map();
+  endtask
+
+  // Indices that differ from a base index in one bit of its stamp column
+  function automatic int neighbour_index(input int base, input int number);
+    return base ^ (1 << number);
+  endfunction
+
+  function automatic logic [95:0] key_in_way(input logic [7:0] vf, input int way, input int index);
+    int indices [4];
+    for (int w = 0; w < 4; w++) indices[w] = $urandom_range(0, 511);
+    indices[way] = index;
+    return key_at(vf, indices[0], indices[1], indices[2], indices[3]);
+  endfunction
+
+  // Idle entries that share a stamp word with an entry hit in every pair must still age out, and all four,
+  // found in one visit of the word, are deleted together
+  task automatic test_aging_neighbours();
+    logic [95:0] busy;
+    logic [95:0] idle [4];
+    logic [31:0] deletes;
+    logic [31:0] epoch_start;
+    logic [31:0] epoch_end;
+    longint first_delete;
+    longint last_delete;
+    longint stop;
+    longint window;
+    int way;
+    int base;
+    int advances;
+    int expected;
+
+    $display("aging: four idle entries beside one hit in every pair");
+    start_block();
+    configure_secrets();
+    write_register(REG_AGE_LIMIT, 32'd1);
+    write_register(REG_EPOCH_PERIOD, 32'd1);
+    way = $urandom_range(0, 3);
+    base = ($urandom_range(0, 31) << 4) | 8;
+    busy = key_in_way(8'd2, way, base);
+    write_entry(way, base, busy, 9'd2, 1'b1, 1'b0);
+    for (int n = 0; n < 4; n++) begin
+      idle[n] = key_in_way(8'd1, way, neighbour_index(base, n));
+      write_entry(way, neighbour_index(base, n), idle[n], 9'd1, 1'b1, 1'b0);
+    end
+    tick(40);
+    foreach (idle[n]) begin
+      string message;
+      message = board.begin_write(way * ROWS + neighbour_index(base, n), '0, edge_count);
+      if (message != "") report_failure(message);
+    end
+
+    // Hit the busy entry from pipe 2 in every lookup slot while aging runs
+    traffic_keys.delete();
+    traffic_keys.push_back(busy);
+    start_traffic(4'b0100);
+    set_control(1'b0, 1'b1);
+    stop = edge_count + 4 * 256 + 200;
+    first_delete = -1;
+    last_delete = -1;
+    deletes = 0;
+    while (edge_count < stop && last_delete < 0) begin
+      read_register(REG_AGING_DELETES, deletes);
+      if (deletes != 0 && first_delete < 0) first_delete = edge_count;
+      if (deletes >= 4) last_delete = edge_count;
+    end
+    stop_traffic();
+    write_register(REG_AGE_LIMIT, 32'd255);
+    $display("aging: way %0d, index %0d hit, first delete at edge %0d, fourth at edge %0d", way, base, first_delete,
+             last_delete);
+    if (deletes != 4)
+      report_failure($sformatf("%0d aging deletes of four idle entries beside a busy one", deletes));
+    else if (last_delete - first_delete > 64)
+      report_failure($sformatf("four idle entries of one stamp word deleted over %0d cycles", last_delete - first_delete));
+    expect_hit(2, busy, 1'b1, "entry hit in every pair");
+    foreach (idle[n]) expect_hit(n, idle[n], 1'b0, "idle entry beside a busy one");
+
+    // Count epochs over twelve sweeps with three sweeps to an epoch, with nothing old enough to go
+    $display("aging: EPOCH_PERIOD 3 and AGE_LIMIT 255");
+    write_register(REG_EPOCH_PERIOD, 32'd3);
+    read_register(REG_EPOCH, epoch_start);
+    window = read_address_edge_of[read_ids];
+    tick(12 * 256);
+    read_register(REG_EPOCH, epoch_end);
+    window = read_address_edge_of[read_ids] - window;
+    advances = (int'(epoch_end[7:0]) - int'(epoch_start[7:0]) + 255) % 255;
+    expected = int'(window / (3 * 256));
+    if (advances < expected - 1 || advances > expected + 1)
+      report_failure($sformatf("epoch advanced %0d times in %0d cycles with EPOCH_PERIOD 3", advances, window));
+    expect_register(REG_AGING_DELETES, 32'hFFFF_FFFF, 32'd4, "AGING_DELETES with AGE_LIMIT 255");
+    expect_hit(3, busy, 1'b1, "entry a few epochs old with AGE_LIMIT 255");
+    set_control(1'b0, 1'b0);
+  endtask
+
+  // Fill every entry by insertion and hit each one in every round, through one hit port of the activity map for
+  // three rounds and through the other for three more. No entry may age.
+  task automatic test_activity_map();
+    logic [95:0] keys [$];
+    int ids [$];
+    logic [31:0] counts_before [8];
+    logic [31:0] counts_after [8];
+    int missing;
+    int id;
+
+    $display("aging: fill all 2048 entries by insertion");
+    start_block();
+    configure_secrets();
+    configure_actions();
+    write_register(REG_AGE_LIMIT, 32'd7);
+    write_register(REG_EPOCH_PERIOD, 32'd1);
+    for (int w = 0; w < 4; w++) begin
+      for (int i = 0; i < 512; i++) keys.push_back(key_in_way(8'($urandom_range(1, 4)), w, i));
+    end
+    read_counters(counts_before);
+    set_control(1'b1, 1'b0);
+
+    // Send one miss per pair, which keeps every miss buffer free for the next
+    foreach (keys[n]) begin
+      send_request(n % 4, keys[n], 16'h66, id);
+      tick(2);
+    end
+    drain_requests();
+    tick(200);
+    read_counters(counts_after);
+    if (counter_delta(counts_after, counts_before, 1) != 2048)
+      report_failure($sformatf("%0d insertions for 2048 keys, each with a free way", counter_delta(counts_after,
+                                                                                           counts_before, 1)));
+
+    set_control(1'b0, 1'b1);
+    for (int stage = 0; stage < 2; stage++) begin
+      $display("aging: every entry hit in three rounds, key n on pipe (n + %0d) mod 4", stage);
+      for (int round = 0; round < 3; round++) begin
+        ids.delete();
+        foreach (keys[n]) begin
+          send_request((n + stage) % 4, keys[n], 16'h67, id);
+          ids.push_back(id);
+        end
+        drain_requests();
+        missing = 0;
+        foreach (ids[n]) begin
+          if (!result_of[ids[n]][16]) missing++;
+        end
+        if (missing != 0)
+          report_failure($sformatf("%0d of 2048 entries missing in round %0d of stage %0d", missing, round, stage));
+      end
+    end
+    read_counters(counts_after);
+    if (counter_delta(counts_after, counts_before, 6) != 0)
+      report_failure($sformatf("%0d aging deletes with every entry hit in every round", counter_delta(counts_after,
+                                                                                              counts_before, 6)));
+    set_control(1'b0, 1'b0);
   endtask
 
   // Reset helpers
