@@ -18,7 +18,7 @@ TOP_RESULTS = $(BUILD)/results/asap7/flu_top/$(VARIANT)
 TOP_REPORTS = $(BUILD)/reports/asap7/flu_top/$(VARIANT)
 ABSTRACT = $(BUILD)/flu_pipe/$(VARIANT)/abstract
 
-.PHONY: synth-pipe floorplan-pipe place-pipe cts-pipe clock-report-pipe grt-pipe route-pipe abstract-pipe
+.PHONY: synth-pipe floorplan-pipe place-pipe cts-pipe clock-report-pipe grt-pipe route-pipe final-pipe abstract-pipe
 .PHONY: synth-top floorplan-top place-top
 .PHONY: ci-pipe ci-pipe-bad check-floorplan check-floorplan-bad clean-flow
 
@@ -60,11 +60,15 @@ grt-pipe: cts-pipe
 route-pipe: grt-pipe
 	$(ORFS_PIPE) route
 
-# Partition views for the top
-abstract-pipe: place-pipe
+final-pipe: route-pipe
+	$(ORFS_PIPE) finish
+
+# Partition views for the top, from the routed partition (ABSTRACT_STAGE=3_place gives early estimates)
+ABSTRACT_STAGE ?= 6_final
+abstract-pipe: $(if $(filter 6_final,$(ABSTRACT_STAGE)),final-pipe,place-pipe)
 	for corner in slow fast typical; do \
 	    $(ORFS_PIPE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	        CORNERS=$$corner FLU_OUT=$(ABSTRACT) || exit 1; \
+	        CORNERS=$$corner FLU_OUT=$(ABSTRACT) FLU_STAGE=$(ABSTRACT_STAGE) || exit 1; \
 	    test -s $(ABSTRACT)/flu_pipe_$$corner.lib || exit 1; \
 	done
 

@@ -548,8 +548,10 @@ The minimum length of ``rst_n`` is 4 ``clk`` cycles.
 ``cfg_rst_n`` resets only the ``clk_cfg`` domain: the AXI4-Lite slave, the staging and configuration registers, and
 ``COMMAND_STATUS``. Its minimum length is 2 ``clk_cfg`` cycles. A command already taken by the ``clk`` domain completes,
 and its result is lost: ``COMMAND_STATUS`` bits 1 to 4 read 0, busy stays set until the command completes, ``COMMAND``
-writes are ignored until then, and ``RDATA`` keeps its value. Lookups, insertion and aging go on, with the configuration registers at their reset values from
-the first ``clk_cfg`` edge that samples ``cfg_rst_n`` low.
+writes are ignored until then, and ``RDATA`` keeps its value. Lookups, insertion and aging go on, with the
+configuration registers at their reset values from the first ``clk_cfg`` edge that samples ``cfg_rst_n`` low. The
+first AXI4-Lite transfer after ``cfg_rst_n`` alone is taken at the ``clk_cfg`` edge after the first one that samples
+it high.
 
 After ``rst_n`` is released, the block writes zero to every row of every macro. ``req<p>_ready`` first rises in a lookup
 slot at most 300 cycles after the release, and ``STATUS`` bit 0 is set from then on. Counting from the first ``clk`` edge *R* that samples ``rst_n`` high, ``clk_cfg`` rises at *R + 1*, *R + 3*, *R + 5* and

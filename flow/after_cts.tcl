@@ -1,7 +1,10 @@
 # After the clock tree
 
-# Hang each SRAM clock pin on the nearest register leaf of its own net
-# Only buffers are followed down from the net, so a leaf behind a clock gate is never chosen.
+# Give each SRAM clock pin a buffer of its own beside it, in parallel with the nearest register leaf
+# Hanging the pin on the leaf itself loaded that leaf with the pin and up to 62 um of wire, which left its registers
+# with 166 ps of clock slew and 61 ps of port skew. A twin of the leaf's buffer, fed from the leaf's input net, keeps
+# the SRAM at the leaf's insertion delay. Only buffers are followed down from the net, so a leaf behind a clock gate is
+# never chosen.
 set block [ord::get_db_block]
 if {![info exists ::sram_clock_nets]} {
     set ::sram_clock_nets {}
@@ -35,7 +38,7 @@ foreach {inst_name pin_name net_name} $::sram_clock_nets {
             lassign [$driver getAvgXY] found driver_x driver_y
             set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $net
+                set best $driver
                 set best_distance $distance
             }
         }
@@ -43,9 +46,27 @@ foreach {inst_name pin_name net_name} $::sram_clock_nets {
     if {$best eq ""} {
         error "sram clock: no register leaf under $net_name for $inst_name"
     }
-    $pin connect $best
-    puts "sram clock: $inst_name/$pin_name on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+    set leaf_buffer [$best getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        error "sram clock: leaf buffer [$leaf_buffer getName] has no input net"
+    }
+
+    # Place the twin beside the SRAM clock pin
+    set twin_name "sram_clock_buffer_[regsub -all {\W} $inst_name _]"
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $twin_name]
+    set twin_net [odb::dbNet_create $block ${twin_name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $parent
+    [$twin findITerm Y] connect $twin_net
+    $pin connect $twin_net
+    $twin setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $twin setPlacementStatus PLACED
+    puts "sram clock: $inst_name/$pin_name on $twin_name ([[$leaf_buffer getMaster] getName]), beside leaf\
+        [$leaf_buffer getName] [expr {$best_distance / 1000.0}] um away"
 }
+global_connect
+
 # Read the constraints again on the built tree
 # Port budgets then count from the mean clock arrival at the registers. ORFS has unset SDC_FILE by this stage, so the
 # path comes from FLU_SDC. read_sdc makes the clocks ideal again, so propagation is set afterwards.

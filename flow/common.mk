@@ -70,5 +70,9 @@ export POST_CTS_TCL = $(FLU_ROOT)/flow/after_cts.tcl
 # Repair hold to 10 ps, which covers the 4 to 6 ps that flat timing loses inside a partition
 export HOLD_SLACK_MARGIN = 10
 
+# Final layout
+# The kit ships its SRAMs and register file without layout, so their cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY = fake.*
+
 # Time mode flow, which is func with scan_en free, so that repair also sees the shift paths
 export SIGNOFF_MODE = flow

@@ -31,6 +31,12 @@ name = "fakeram7_256x32"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# The plan's partition port list carries test_mode, but the partition's clock gates take scan_en only
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the plan's test_mode port so that every copy sees the scan mode, and none of its own logic needs it"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

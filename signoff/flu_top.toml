@@ -1,5 +1,5 @@
 # Aalenian-FLU top level
-include = "signoff/flu_top.limits.toml"
+include = ["signoff/flu_top.limits.toml", "signoff/flu_top.bumps.toml"]
 design = "designs/flu_top.json"
 patience = 4
 

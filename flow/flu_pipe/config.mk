@@ -21,3 +21,4 @@ export PLACE_DENSITY = 0.62
 export PRE_CTS_TCL = $(FLU_ROOT)/flow/before_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/before_global_route.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLU_ROOT)/flow/pipe_channels.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLU_ROOT)/flow/pipe_after_global_place.tcl

@@ -34,7 +34,3 @@ export PLACE_DENSITY = 0.55
 # The placer's congestion estimate counts the partitions' blocked layers, which no cell inflation can relieve, so it
 # inflated the top's cells by two thirds over twenty rounds. Congestion is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-
-# Final layout
-# The kit ships the register file without layout, so its cell may stay empty in the merged GDS.
-export GDS_ALLOW_EMPTY = fake.*

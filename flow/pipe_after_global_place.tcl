@@ -1,0 +1,45 @@
+# After global placement of the partition
+
+# Move the reset register beside the rst_n pin
+# The register drives the whole partition, so the placer pulls it to the middle of its loads, and the wire from the
+# pin then ate the 200 ps that the partition's rst_n budget leaves. It goes to the top row of the way channel nearest
+# the pin, ahead of scan stitching and legalization, and repair buffers its output instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set register [$block findInst {block_rst_n$_DFF_P_}]
+if {$register eq "NULL"} {
+    error "reset register: no block_rst_n"
+}
+set pin [[$block findBTerm rst_n] getBBox]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+# Take the top row of the way channel nearest the pin
+set halo [expr {round(1.08 * $dbu)}]
+set edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] >= [$pin yMin] - 2 * $dbu} {
+        lappend edges [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+}
+set edges [lsort -integer -index 0 $edges]
+set spot ""
+set best 0
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    set gap_x0 [expr {[lindex $west 1] + $halo}]
+    set gap_x1 [expr {[lindex $east 0] - $halo}]
+    if {$gap_x1 - $gap_x0 < 2 * $dbu} continue
+    set distance [expr {abs(($gap_x0 + $gap_x1) / 2 - $pin_x)}]
+    if {$spot eq "" || $distance < $best} {
+        set row_height [expr {round(0.27 * $dbu)}]
+        set spot [list $gap_x0 [expr {[lindex $west 2] - $row_height}]]
+        set best $distance
+    }
+}
+if {$spot eq ""} {
+    error "reset register: no way channel along the north edge"
+}
+$register setLocation {*}$spot
+puts "reset register: block_rst_n at ([join [lmap value $spot {expr {$value / double($dbu)}}] {, }]) um"
+
+source $::env(FLU_ROOT)/flow/after_global_place.tcl
