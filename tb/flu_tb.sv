@@ -1589,6 +1589,99 @@ module flu_tb;
     for (int w = 0; w < 4; w++) command(OP_WRITE_MATCH, w, 0, board.index_of(key, w), '0);
   endtask
 
+  // Read one 32-bit word of a match row through a read command
+  task automatic read_match_word(input int way, input int pipe, input int index, input int number,
+                                 output logic [31:0] data, output logic [31:0] status);
+    bit ok;
+    int id;
+    longint done;
+    data = '0;
+    axi_write_id(new_op(REG_COMMAND, command_word(OP_READ_MATCH, way, pipe, index), 4'hF), ok, id);
+    if (!ok) report_failure("a read command was lost");
+    wait_command(status, done, ok);
+    read_register(REG_RDATA0 + 16'(number * 4), data);
+  endtask
+
+  task automatic raw_write_row(input int way, input int index, input logic [127:0] word);
+    command_result_t result;
+    run_command(OP_RAW_WRITE, way, 0, index, word, result);
+    if (!result.ok) report_failure($sformatf("raw write of %0d/%0d did not complete", way, index));
+  endtask
+
+  // Every single-bit error in each way, and every double error whose syndrome names a data bit, seen through pipe 0.
+  // The key's four rows are used one at a time for the single errors, which lookups check, and all together for the
+  // double errors, which only a read shows. A double error pairs a data bit with the overall parity bit, which gives
+  // a syndrome equal to that data bit's position.
+  task automatic test_error_positions();
+    logic [95:0] key;
+    logic [127:0] clean;
+    logic [127:0] word;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [31:0] data;
+    logic [31:0] status;
+    int index [4];
+    bit occupied;
+    int id;
+    int number;
+
+    watchdog_cycles += 40000;
+    do begin
+      key = random_key(8'd6);
+      occupied = 1'b0;
+      for (int w = 0; w < 4; w++) occupied |= board.settled_value(w * ROWS + board.index_of(key, w)) != 0;
+    end while (occupied);
+    for (int w = 0; w < 4; w++) index[w] = board.index_of(key, w);
+    clean = make_entry(key, 9'd5, 1'b1, 1'b0);
+    read_register(REG_ERRORS, errors_before);
+
+    // Single errors, one way at a time
+    for (int way = 0; way < 4; way++) begin
+      $display("errors: single-bit error at each of 128 stored bits in way %0d", way);
+      for (int b = 0; b < 128; b++) begin
+        word = clean;
+        word[b] = ~word[b];
+        raw_write_row(way, index[way], word);
+        send_request(0, key, 16'h6A, id);
+
+        // Space the writes of one row so that the bench's model has settled the last one
+        tick(4);
+
+        // Read back the data bits that a lookup does not show
+        if (b >= 106 && b < 120) begin
+          read_match_word(way, 0, index[way], 3, data, status);
+          if (data != clean[127:96] || status[4:3] != 2'b01)
+            report_failure($sformatf("way %0d bit %0d error: RDATA3 %h (status %h), expected %h", way, b, data,
+                                     status, clean[127:96]));
+        end
+      end
+      drain_requests();
+      expect_register(REG_ERROR_CORRECTED, 32'h8000_3FFF, {1'b1, 17'd0, 2'd0, 2'(way), 1'b0, 9'(index[way])},
+                      "ERROR_CORRECTED after the single-bit errors");
+      command(OP_WRITE_MATCH, way, 0, index[way], '0);
+    end
+    read_register(REG_ERRORS, errors_after);
+    if (errors_after - errors_before != 32'd512)
+      report_failure($sformatf("ERRORS moved from %h to %h over 512 corrected lookups", errors_before, errors_after));
+
+    // Double errors, the same word in all four ways
+    $display("errors: double error at each data-bit syndrome in every way");
+    for (int j = 0; j < 120; j++) begin
+      word = clean;
+      word[127] = ~word[127];
+      word[j] = ~word[j];
+      for (int way = 0; way < 4; way++) raw_write_row(way, index[way], word);
+      number = j / 32;
+      for (int way = 0; way < 4; way++) begin
+        read_match_word(way, 0, index[way], number, data, status);
+        if (data != word[number * 32 +: 32] || status[4:3] != 2'b10)
+          report_failure($sformatf("way %0d double error at data bit %0d: RDATA%0d %h (status %h), stored %h", way, j,
+                                   number, data, status, word[number * 32 +: 32]));
+      end
+    end
+    for (int way = 0; way < 4; way++) command(OP_WRITE_MATCH, way, 0, index[way], '0);
+  endtask
+
   // Single and double errors, injected by raw writes
   task automatic test_errors();
     logic [95:0] key;
@@ -1695,6 +1788,7 @@ module flu_tb;
                     "ERROR_CORRECTED after an empty-row error");
     check_row(2, board.index_of(other, 2), 0, row);
     command(OP_WRITE_MATCH, 2, 0, board.index_of(other, 2), '0);
+    test_error_positions();
     test_error_saturation();
     test_lookup_vectors();
   endtask
@@ -2242,6 +2336,59 @@ module flu_tb;
 
     test_aging_neighbours();
     test_activity_map();
+    test_sticky_hits();
+  endtask
+
+  // Hits on a sticky entry must set no activity. An entry rewritten as non-sticky right after such hits therefore ages
+  // out at its first scan in the next epoch. The hits and the rewrite fall between the read of the entry's stamp word
+  // (word 56, way 1 rows 384 to 399), in the middle of a sweep, and the end of that sweep.
+  task automatic test_sticky_hits();
+    logic [95:0] key;
+    logic [31:0] epoch;
+    logic [31:0] written_epoch;
+    logic [31:0] deletes;
+    longint deadline;
+    string message;
+    int index;
+    int id;
+
+    $display("aging: hits on a sticky entry just before it is rewritten as non-sticky");
+    start_block();
+    configure_secrets();
+    write_register(REG_AGE_LIMIT, 32'd1);
+    write_register(REG_EPOCH_PERIOD, 32'd1);
+    index = 384 + $urandom_range(0, 15);
+    key = key_in_way(8'd3, 1, index);
+    write_entry(1, index, key, 9'd3, 1'b1, 1'b1);
+    set_control(1'b0, 1'b1);
+
+    // Start just after an epoch boundary, then wait past the middle of the sweep
+    read_register(REG_EPOCH, written_epoch);
+    do read_register(REG_EPOCH, epoch); while (epoch == written_epoch);
+    tick(120);
+
+    // Hit the sticky entry, then rewrite it with sticky clear
+    for (int n = 0; n < 4; n++) send_request(0, key, 16'h6C, id);
+    drain_requests();
+    write_entry(1, index, key, 9'd3, 1'b1, 1'b0);
+    read_register(REG_EPOCH, written_epoch);
+    if (written_epoch != epoch)
+      report_failure($sformatf("sticky hits: the rewrite crossed an epoch boundary (epoch %0d, then %0d)", epoch,
+                               written_epoch));
+    tick(16);
+    message = board.begin_write(1 * ROWS + index, '0, edge_count);
+    if (message != "") report_failure(message);
+
+    // The entry's next scan falls in the next epoch at age 1. It must be gone within one sweep and the delete
+    // queue's wait.
+    do read_register(REG_EPOCH, epoch); while (epoch == written_epoch);
+    deadline = edge_count + 256 + 40;
+    while (edge_count < deadline) tick();
+    read_register(REG_AGING_DELETES, deletes);
+    if (deletes != 1)
+      report_failure($sformatf("%0d aging deletes one sweep after an entry hit only while sticky was due", deletes));
+    expect_hit(0, key, 1'b0, "entry rewritten as non-sticky after hits while sticky");
+    set_control(1'b0, 1'b0);
   endtask
 
   // Indices that differ from a base index in one bit of its stamp column
