@@ -100,8 +100,9 @@ the floorplan.
    * - ``rst_n``
      - 800
      -
-     - the top's own budget of 500 at its ``rst_n`` port, and up to 290 of buffered wire to the farthest partition,
-       as measured at the top's placement. The partition samples the pin in one register.
+     - the top's own budget of 500 at its ``rst_n`` port, and up to 293 um of buffered wire from the north-edge centre
+       to the middle pin of the farthest partition (about 300). The partition samples the pin in one register, which
+       the flow places in the way channel nearest the pin.
    * - ``upd_*`` inputs
      - 500
      -
@@ -199,8 +200,8 @@ Pins
        centred)
      - 0.72 um, 15 M5 tracks
    * - north
-     - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``upd_valid``, ``upd_op``, ``upd_way``, ``upd_index``,
-       ``upd_data``, then the outputs ``upd_rvalid`` to ``err_uncorr`` and ``scan_out``, with ``clk`` inserted at the
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``upd_valid``, ``upd_op``, ``upd_way``, ``upd_index``, ``upd_data``,
+       then the outputs ``upd_rvalid`` to ``err_uncorr`` and ``scan_out``, with ``rst_n`` and ``clk`` inserted at the
        middle (461 pins)
      - 0.336 um, 7 M5 tracks
 
@@ -363,6 +364,135 @@ the partition), the SLVT share, macro halos, keep-outs and orientation (bank 0 `
 layers, the reserved tracks and the scan chains (their count, balance and ends, traced through the database).
 ``make ci-pipe-bad`` and ``make check-floorplan-bad`` run both on the broken inputs in ``tests/cases`` and pass only
 when the checks fail.
+
+Checks on the final layout
+--------------------------
+
+Four targets hold the routed databases of both levels to the targets that sign-off does not measure. Each prints its
+figures with PASS or FAIL as it goes, and exits non-zero on a miss and on any input that it cannot read. By default
+they read the flow's final results of both levels (``6_final.odb``, ``6_final.v`` and ``6_final.spef``), and they
+write below ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - target
+     - passes when
+   * - ``make check-targets``
+     - the partition's utilization (cells and macros over the core) is 53% within 2 points, SLVT cells are at most 28%
+       at each level and over the whole block (the top and four partitions), every channel between neighbouring
+       partitions is 12 um or less, and the die's aspect lies between 2.55 and 3.45
+   * - ``make rule-report``
+     - each level shows zero signal shapes on reserved tracks, zero clock trunk wire off its layers and zero padding
+       faults. The reports ``build/checks/rule_report_flu_pipe.txt`` and ``rule_report_flu_top.txt`` are hand-off
+       items.
+   * - ``make flat-timing``
+     - setup and hold slack are positive in modes ``func`` and ``shift`` at the slow and the fast corner, on all paths
+       and on the paths through each partition's pins, and every driver with a load has parasitics
+   * - ``make clock-skew``
+     - in every mode and corner, the ``clk`` skew is 100 ps or less and its insertion delay 600 ps or less, and no
+       ``clk_cfg`` register is clocked later than 710 ps
+
+You can point the checks at other files with make variables: ``CHECK_PIPE_DB`` and ``CHECK_TOP_DB`` for the first
+two, and ``FLAT_TOP_NETLIST``, ``FLAT_PIPE_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_PIPE_SPEF`` for the flat checks. The
+text ``{corner}`` in a SPEF path stands for ``slow`` or ``fast``, and ``{CORNER}`` for ``SS`` or ``FF``, so that
+sign-off's own extraction can be read, for example::
+
+    make flat-timing clock-skew FLAT_OUT=build/checks/flat_signoff \
+        FLAT_PIPE_NETLIST=build/signoff/flu_pipe/layout/final.v \
+        FLAT_PIPE_SPEF='build/signoff/flu_pipe/parasitics/{CORNER}.spef' \
+        FLAT_TOP_NETLIST=build/signoff/flu_top/layout/final.v \
+        FLAT_TOP_SPEF='build/signoff/flu_top/parasitics/{CORNER}.spef'
+
+Targets
+~~~~~~~
+
+The partition outline is sized for 53% at placement, and the placed partition reads 53.0%. The clock tree, hold
+buffers and repair then add cells on the same core, so the routed figure is held to the same band of 2 points that
+``check_floorplan.py`` uses at placement. Growth beyond it is a miss, and the outline must then be derived again with
+the routed growth in its factor. Fillers and decaps are left out of the area, and taps count. The SLVT share counts
+standard cells without taps, fillers and decaps, because those carry no logic. The die is taken as about three times
+as wide as it is tall while its aspect lies within 15% of 3, which admits the planned 760 by 230 um (3.3). Its width
+follows from four partitions of fixed width, so the aspect moves with the partition's height.
+
+Rule report
+~~~~~~~~~~~
+
+``scripts/rule_report.py`` reads one routed database and writes a short text report with three counts.
+
+* Reserved tracks. The reserved tracks lie at 0.016 + 0.256 k um from the level's die origin, which is every fourth
+  track of the kit's M6 and M7 grids (the offset and pitch are read from the platform's ``make_tracks.tcl``). In the
+  partition they are checked on M6, at the top on M7 across the die and on M6 inside each partition's outline, from
+  the partition's origin. Every wire, via and special wire of a signal or clock net is checked, and a shape counts
+  when it overlaps the 0.032 um footprint of a reserved track.
+* Clock trunks. The trunk is every net on the way from the ``clk`` port, through buffers and inverters, to each clock
+  gate, the clock mux and each partition's ``clk`` pin, including the last net into it. Its wire must lie on M5 and
+  M6 in the partition and on M6 and M7 at the top. Those pins sit below the trunk layers (M1 for the gates, M5 for the
+  partition pins), so a segment on another layer that lies within 1 um of one of the net's pins is counted as pin
+  access and reported apart. In the routed partition the longest such segment is under 0.6 um, on the way to a
+  gate's ``CLK`` pin. Every other segment off the layers is a fault, and so is a trunk net without wire.
+* Padding. A cell whose master has five or more signal pins must have at least one empty site (0.054 um) between it
+  and its neighbours in the row. Taps count as neighbours. Fillers and decaps are inserted after the last
+  legalization, so they do not. The end of a row counts as free.
+
+Flat timing and clock skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.py`` runs one OpenSTA session (``scripts/flat_timing.tcl``) for each mode and corner, and both
+flat checks judge the same sessions. A session reads the kit's LVT and SLVT views of the corner and the macros'
+Liberty, links both netlists without black boxes, and reads the top's SPEF and then the partition's SPEF once for each
+copy with ``read_spef -path``. The flow writes one SPEF for each level, which then serves both corners. The constraints
+are ``constraints/flu_top.sdc`` with ``SIGNOFF_MODE`` set to the mode and ``clock_tree_built`` set, as sign-off reads
+them, so the port budgets count from the mean clock arrival over the flat design. Outside OpenROAD the constraints'
+helper cannot tell macros from registers, so that mean also counts the clock pins of the SRAMs and register files
+(43 of about 22,500). The SPEFs are read a second time after the constraints, because OpenSTA times a load that is set
+after ``read_spef`` wrongly until the parasitics are read again. A session takes 2 to 3 minutes on one thread, and
+all four take about 10.
+
+A crossing path is one that passes through a pin of a partition. The session writes the worst paths of each check
+(``setup.rpt``, ``hold.rpt``) and of the crossing paths (``setup_crossing.rpt``, ``hold_crossing.rpt``) into
+``build/checks/flat/MODE_CORNER``.
+
+The clock sinks are every register clock pin and every macro clock pin (``clk`` of the SRAMs, ``rclk`` and ``wclk`` of
+the register files). The clock gates and every register whose output carries a clock (the divider) are left out,
+because they are clocked early on purpose, and the divider is named in the output. Each sink's arrival is the late
+arrival of its active edge, less the time of the source edge, so a ``clk_cfg`` register's arrival includes the path
+through the divider and the clock mux. The skew is the latest less
+the earliest arrival over the ``clk`` sinks, named in the output, and ``report_clock_skew -setup`` gives the second
+figure for ``clk``, less the setup uncertainty that it adds. Note that ``report_clock_skew -clocks`` fails in the
+installed OpenSTA (it reads an unset variable), so all clocks are reported and the section of ``clk`` is read.
+
+The constraints set no ``set_max_transition -clock_path``, so no check of the clock slew is needed.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check has a twin target that runs it on a broken input from ``tests/cases`` and passes only when the check fails
+on the named items. The broken databases are made from the same inputs as the check's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - target
+     - broken input
+     - must fail
+   * - ``make check-targets-bad``
+     - ``targets_bad.tcl`` moves two in three LVT cells of the partition to SLVT, cuts a fifth off its core, moves
+       ``u_pipe3`` 8 um east and widens the die to 900 um
+     - ``utilization``, ``slvt_flu_pipe``, ``slvt_block``, ``channel_u_pipe2_u_pipe3``, ``aspect``
+   * - ``make rule-report-bad``
+     - ``rule_bad.tcl`` adds an M6 wire on a reserved track to ``req_valid`` and 20 um of M2 to the clock root, and
+       slides a scan flop against its west neighbour
+     - ``reserved_track_shapes``, ``trunk_wire_off_layers``, ``padding_faults``
+   * - ``make flat-timing-bad``
+     - ``flat_bad.sdc`` adds 1 ns of uncertainty to every check and 700 ps to the clock net of one partition register
+       (mode ``func`` at the slow corner only)
+     - ``setup``, ``hold``
+   * - ``make clock-skew-bad``
+     - the same session
+     - ``clk_skew``, ``clk_insertion``
 
 First placement
 ---------------
