@@ -18,8 +18,8 @@ TOP_RESULTS = $(BUILD)/results/asap7/flu_top/$(VARIANT)
 TOP_REPORTS = $(BUILD)/reports/asap7/flu_top/$(VARIANT)
 ABSTRACT = $(BUILD)/flu_pipe/$(VARIANT)/abstract
 
-.PHONY: synth-pipe floorplan-pipe place-pipe cts-pipe clock-report-pipe grt-pipe route-pipe final-pipe abstract-pipe
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-pipe floorplan-pipe place-pipe cts-pipe clock-report-pipe grt-pipe route-pipe eco-pipe final-pipe abstract-pipe
+.PHONY: synth-top floorplan-top place-top cts-top clock-report-top grt-top route-top final-top
 .PHONY: ci-pipe ci-pipe-bad check-floorplan check-floorplan-bad clean-flow
 
 # Synthesis
@@ -53,6 +53,15 @@ cts-pipe: place-pipe
 clock-report-pipe:
 	$(ORFS_PIPE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report FLU_STAGE=4_cts
 
+cts-top: place-top
+	$(ORFS_TOP) cts
+
+# Clock and timing report of any stage from the tree on (TOP_STAGE=5_1_grt, 6_final)
+TOP_STAGE ?= 4_cts
+clock-report-top:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(TOP_STAGE) \
+	    FLU_STAGE=$(TOP_STAGE)
+
 # Routing
 grt-pipe: cts-pipe
 	$(ORFS_PIPE) grt
@@ -60,8 +69,17 @@ grt-pipe: cts-pipe
 route-pipe: grt-pipe
 	$(ORFS_PIPE) route
 
+grt-top: cts-top
+	$(ORFS_TOP) grt
+
+route-top: grt-top
+	$(ORFS_TOP) route
+
 final-pipe: route-pipe
 	$(ORFS_PIPE) finish
+
+final-top: route-top
+	$(ORFS_TOP) finish
 
 # Partition views for the top, from the routed partition (ABSTRACT_STAGE=3_place gives early estimates)
 ABSTRACT_STAGE ?= 6_final
@@ -129,3 +147,176 @@ early-pipe: place-pipe
 
 early-top: synth-top
 	$(SIGNOFF) run signoff/flu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CI_OUT)/early_top
+
+# Scan shift and four-state simulations of the netlists
+SIM_BUILD = $(CURDIR)/build/sim
+SIM_PIPE_NETLIST ?= $(PIPE_RESULTS)/6_final.v
+SIM_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-rtl four-state-bad
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --pipe $(SIM_PIPE_NETLIST) --top $(SIM_TOP_NETLIST) --out $(SIM_BUILD)/scan
+
+scan-shift-bad:
+	$(PYTHON) tests/cases/break_netlist.py cut-scan $(SIM_PIPE_NETLIST) $(SIM_BUILD)/scan_bad/flu_pipe_cut.v --chain 1
+	$(PYTHON) tests/cases/break_netlist.py scan-enable-low $(SIM_BUILD)/scan_bad/flu_pipe_cut.v \
+	    $(SIM_BUILD)/scan_bad/flu_pipe_bad.v --chain 2
+	$(PYTHON) scripts/scan_shift.py --only pipe --pipe $(SIM_BUILD)/scan_bad/flu_pipe_bad.v \
+	    --out $(SIM_BUILD)/scan_bad > $(SIM_BUILD)/scan_bad.log 2>&1; \
+	    status=$$?; cat $(SIM_BUILD)/scan_bad.log; test $$status -ne 0 && \
+	    grep -q "pipe: FAIL chain 1:" $(SIM_BUILD)/scan_bad.log && \
+	    grep -q "pipe: FAIL chain 2:" $(SIM_BUILD)/scan_bad.log && \
+	    grep -Eq "pipe: chain 2 traced: [0-9]+ flops, [a-z-]+$$" $(SIM_BUILD)/scan_bad.log && \
+	    grep -q "pipe: PASS chain 0:" $(SIM_BUILD)/scan_bad.log && \
+	    grep -q "pipe: PASS chain 3:" $(SIM_BUILD)/scan_bad.log && \
+	    echo "scan-shift-bad: the check failed as it must"
+
+four-state: four-state-rtl
+	$(PYTHON) scripts/four_state.py --top $(SIM_TOP_NETLIST) --pipe $(SIM_PIPE_NETLIST) --out $(SIM_BUILD)/four_state
+
+four-state-rtl:
+	$(PYTHON) scripts/four_state.py --rtl --out $(SIM_BUILD)/four_state_rtl
+
+four-state-bad:
+	$(PYTHON) tests/cases/break_netlist.py hold-output $(SIM_TOP_NETLIST) $(SIM_BUILD)/four_state_bad/flu_top_hold.v \
+	    --link $(SIM_PIPE_NETLIST) --port cfg_phase
+	$(PYTHON) scripts/four_state.py --top $(SIM_BUILD)/four_state_bad/flu_top_hold.v --pipe $(SIM_PIPE_NETLIST) \
+	    --out $(SIM_BUILD)/four_state_bad > $(SIM_BUILD)/four_state_bad.log 2>&1; \
+	    status=$$?; cat $(SIM_BUILD)/four_state_bad.log; test $$status -ne 0 && \
+	    grep -q "netlist: FAIL control outputs" $(SIM_BUILD)/four_state_bad.log && \
+	    grep -q "X cfg_phase" $(SIM_BUILD)/four_state_bad.log && \
+	    echo "four-state-bad: the check failed as it must"
+
+# Block targets, rule report, flat timing and flat clock skew on the final databases
+CHECKS = $(CURDIR)/build/checks
+CHECK_PIPE_DB ?= $(PIPE_RESULTS)/6_final.odb
+CHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_PIPE_NETLIST ?= $(PIPE_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_PIPE_SPEF ?= $(PIPE_RESULTS)/6_final.spef
+FLAT_OUT ?= $(CHECKS)/flat
+FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --pipe-netlist $(FLAT_PIPE_NETLIST) \
+    --top-spef $(FLAT_TOP_SPEF) --pipe-spef $(FLAT_PIPE_SPEF)
+FLAT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST) \
+    $(foreach corner,slow:SS fast:FF,$(subst {CORNER},$(lastword $(subst :, ,$(corner))),$(subst \
+    {corner},$(firstword $(subst :, ,$(corner))),$(FLAT_TOP_SPEF) $(FLAT_PIPE_SPEF))))
+
+.PHONY: check-targets check-targets-bad rule-report rule-report-bad
+.PHONY: flat-timing flat-timing-bad clock-skew clock-skew-bad
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py --pipe $(CHECK_PIPE_DB) --top $(CHECK_TOP_DB)
+
+check-targets-bad:
+	mkdir -p $(CHECKS)
+	FLU_GOOD_PIPE_DB=$(CHECK_PIPE_DB) FLU_GOOD_TOP_DB=$(CHECK_TOP_DB) FLU_BAD_PIPE_DB=$(CHECKS)/targets_bad_pipe.odb \
+	    FLU_BAD_TOP_DB=$(CHECKS)/targets_bad_top.odb $(OPENROAD) -no_init -threads 1 -exit tests/cases/targets_bad.tcl
+	$(PYTHON) scripts/check_targets.py --pipe $(CHECKS)/targets_bad_pipe.odb --top $(CHECKS)/targets_bad_top.odb \
+	    > $(CHECKS)/targets_bad.log 2>&1; \
+	    status=$$?; cat $(CHECKS)/targets_bad.log; test $$status -ne 0 && \
+	    grep -q "FAIL utilization" $(CHECKS)/targets_bad.log && \
+	    grep -q "FAIL slvt_flu_pipe" $(CHECKS)/targets_bad.log && \
+	    grep -q "FAIL slvt_block" $(CHECKS)/targets_bad.log && \
+	    grep -q "FAIL channel_u_pipe2_u_pipe3" $(CHECKS)/targets_bad.log && \
+	    grep -q "FAIL aspect" $(CHECKS)/targets_bad.log && \
+	    echo "check-targets-bad: the check failed as it must"
+
+rule-report:
+	status=0; \
+	$(PYTHON) scripts/rule_report.py pipe $(CHECK_PIPE_DB) --report $(CHECKS)/rule_report_flu_pipe.txt || status=1; \
+	$(PYTHON) scripts/rule_report.py top $(CHECK_TOP_DB) --report $(CHECKS)/rule_report_flu_top.txt || status=1; \
+	exit $$status
+
+rule-report-bad:
+	mkdir -p $(CHECKS)
+	FLU_GOOD_DB=$(CHECK_PIPE_DB) FLU_BAD_DB=$(CHECKS)/rule_bad.odb \
+	    $(OPENROAD) -no_init -threads 1 -exit tests/cases/rule_bad.tcl
+	$(PYTHON) scripts/rule_report.py pipe $(CHECKS)/rule_bad.odb --report $(CHECKS)/rule_bad.txt \
+	    > $(CHECKS)/rule_bad.log 2>&1; \
+	    status=$$?; cat $(CHECKS)/rule_bad.log; test $$status -ne 0 && \
+	    grep -q "FAIL reserved_track_shapes" $(CHECKS)/rule_bad.log && \
+	    grep -q "FAIL trunk_wire_off_layers" $(CHECKS)/rule_bad.log && \
+	    grep -q "FAIL padding_faults" $(CHECKS)/rule_bad.log && \
+	    echo "rule-report-bad: the check failed as it must"
+
+# One OpenSTA session for each mode and corner serves both flat checks
+$(FLAT_OUT)/sessions.done: $(FLAT_FILES) constraints/flu_top.sdc scripts/flat_timing.tcl scripts/flat_timing.py
+	rm -f $@
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --out $(FLAT_OUT) --sessions-only
+	touch $@
+
+flat-timing: $(FLAT_OUT)/sessions.done
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --out $(FLAT_OUT) --judge-only
+
+clock-skew: $(FLAT_OUT)/sessions.done
+	$(PYTHON) scripts/clock_skew.py --out $(FLAT_OUT)
+
+$(CHECKS)/flat_bad/sessions.done: $(FLAT_FILES) constraints/flu_top.sdc tests/cases/flat_bad.sdc scripts/flat_timing.tcl
+	rm -f $@
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --sdc tests/cases/flat_bad.sdc --out $(CHECKS)/flat_bad \
+	    --modes func --corners slow --sessions-only
+	touch $@
+
+flat-timing-bad: $(CHECKS)/flat_bad/sessions.done
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --sdc tests/cases/flat_bad.sdc --out $(CHECKS)/flat_bad \
+	    --modes func --corners slow --judge-only > $(CHECKS)/flat_bad/timing.log 2>&1; \
+	    status=$$?; cat $(CHECKS)/flat_bad/timing.log; test $$status -ne 0 && \
+	    grep -q "FAIL func slow setup:" $(CHECKS)/flat_bad/timing.log && \
+	    grep -q "FAIL func slow hold:" $(CHECKS)/flat_bad/timing.log && \
+	    echo "flat-timing-bad: the check failed as it must"
+
+clock-skew-bad: $(CHECKS)/flat_bad/sessions.done
+	$(PYTHON) scripts/clock_skew.py --out $(CHECKS)/flat_bad --modes func --corners slow \
+	    > $(CHECKS)/flat_bad/skew.log 2>&1; \
+	    status=$$?; cat $(CHECKS)/flat_bad/skew.log; test $$status -ne 0 && \
+	    grep -q "FAIL func slow clk_skew:" $(CHECKS)/flat_bad/skew.log && \
+	    grep -q "FAIL func slow clk_insertion:" $(CHECKS)/flat_bad/skew.log && \
+	    echo "clock-skew-bad: the check failed as it must"
+
+# Timing ECO on each routed level, ahead of the final stage
+# The repair runs on extracted parasitics of the routed layout, and only where 5_route.odb is newer than its result.
+.PHONY: eco-pipe eco-top
+eco-pipe: route-pipe
+	if [ ! $(PIPE_RESULTS)/5_4_eco.odb -nt $(PIPE_RESULTS)/5_2_route.odb ]; then \
+	    $(ORFS_PIPE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    cp $(PIPE_RESULTS)/5_4_eco.odb $(PIPE_RESULTS)/5_route.odb; fi
+
+eco-top: route-top
+	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; fi
+
+# Full rebuild and sign-off of both levels, outside CI (hours)
+# Run it as make -j 2 signoff, so that the partition's sign-off runs beside the top's flow. A level whose sign-off
+# says FAIL, or an own check that fails and is not listed in signoff/pending, makes it fail.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS = scan-shift four-state check-targets rule-report flat-timing clock-skew bumps-current
+
+.PHONY: signoff signoff-pipe signoff-top own-checks bumps bumps-current
+signoff-pipe: final-pipe
+	-$(SIGNOFF) run signoff/flu_pipe.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-top: final-top signoff-pipe
+	-$(SIGNOFF) run signoff/flu_top.toml --record -j $(SIGNOFF_JOBS)
+
+# Bump feed points of the top's drop analysis, from its floorplan
+bumps:
+	$(OPENROAD) -python -exit scripts/bumps.py $(TOP_RESULTS)/2_floorplan.odb signoff/flu_top.bumps.toml
+
+bumps-current:
+	$(OPENROAD) -python -exit scripts/bumps.py $(TOP_RESULTS)/2_floorplan.odb $(BUILD)/flu_top.bumps.toml
+	cmp signoff/flu_top.bumps.toml $(BUILD)/flu_top.bumps.toml
+
+own-checks: signoff-top
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    bash scripts/own_check.sh $$(echo $$check | tr - _) $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff: own-checks
+	$(PYTHON) -c "import json, sys; \
+	    verdicts = {name: json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in ('flu_pipe', 'flu_top')}; \
+	    print('signoff:', ', '.join(f'{name} {verdict}' for name, verdict in verdicts.items())); \
+	    sys.exit(any(verdict not in ('PASS', 'OPEN') for verdict in verdicts.values()))"

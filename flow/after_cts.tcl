@@ -1,10 +1,11 @@
 # After the clock tree
 
-# Give each SRAM clock pin a buffer of its own beside it, in parallel with the nearest register leaf
+# Give each SRAM clock pin a buffer of its own, in parallel with the nearest register leaf
 # Hanging the pin on the leaf itself loaded that leaf with the pin and up to 62 um of wire, which left its registers
-# with 166 ps of clock slew and 61 ps of port skew. A twin of the leaf's buffer, fed from the leaf's input net, keeps
-# the SRAM at the leaf's insertion delay. Only buffers are followed down from the net, so a leaf behind a clock gate is
-# never chosen.
+# with 166 ps of clock slew and 61 ps of port skew. A buffer placed beside the leaf's buffer and fed from the same
+# input net keeps the SRAM near the leaf's insertion delay and drives the wire to the pin alone. Placed at the pin
+# instead, it stretched the shared input net and made a supply hot spot at the core's edge. Only buffers are followed
+# down from the net, so a leaf behind a clock gate is never chosen.
 set block [ord::get_db_block]
 if {![info exists ::sram_clock_nets]} {
     set ::sram_clock_nets {}
@@ -52,18 +53,18 @@ foreach {inst_name pin_name net_name} $::sram_clock_nets {
         error "sram clock: leaf buffer [$leaf_buffer getName] has no input net"
     }
 
-    # Place the twin beside the SRAM clock pin
+    # Place the twin beside the leaf's buffer
     set twin_name "sram_clock_buffer_[regsub -all {\W} $inst_name _]"
-    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $twin_name]
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $twin_name]
     set twin_net [odb::dbNet_create $block ${twin_name}_net]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect $parent
     [$twin findITerm Y] connect $twin_net
     $pin connect $twin_net
-    $twin setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $twin setLocation {*}[$leaf_buffer getLocation]
     $twin setPlacementStatus PLACED
-    puts "sram clock: $inst_name/$pin_name on $twin_name ([[$leaf_buffer getMaster] getName]), beside leaf\
-        [$leaf_buffer getName] [expr {$best_distance / 1000.0}] um away"
+    puts "sram clock: $inst_name/$pin_name on $twin_name, beside leaf [$leaf_buffer getName]\
+        [expr {$best_distance / 1000.0}] um away"
 }
 global_connect
 

@@ -73,6 +73,7 @@ export HOLD_SLACK_MARGIN = 10
 # Final layout
 # The kit ships its SRAMs and register file without layout, so their cells stay empty in the merged GDS.
 export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLU_ROOT)/flow/before_final_report.tcl
 
 # Time mode flow, which is func with scan_en free, so that repair also sees the shift paths
 export SIGNOFF_MODE = flow

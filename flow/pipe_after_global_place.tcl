@@ -42,4 +42,14 @@ if {$spot eq ""} {
 $register setLocation {*}$spot
 puts "reset register: block_rst_n at ([join [lmap value $spot {expr {$value / double($dbu)}}] {, }]) um"
 
+# Move the pin's port buffer along with it
+# Left where the placer put it, the buffer can land in the channel on the other side of the pin, and the path then
+# runs down one channel and up the next.
+set port_loads [lmap iterm [[[$block findBTerm rst_n] getNet] getITerms] {$iterm getInst}]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[lindex $port_loads 0] getMaster] getName]]} {
+    error "reset register: rst_n drives [llength $port_loads] cells, not one port buffer"
+}
+[lindex $port_loads 0] setLocation [expr {[lindex $spot 0] + round(1.08 * $dbu)}] [lindex $spot 1]
+puts "reset register: port buffer [[lindex $port_loads 0] getName] beside it"
+
 source $::env(FLU_ROOT)/flow/after_global_place.tcl

@@ -31,6 +31,29 @@ export FLU_SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.55
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLU_ROOT)/flow/top_channels.tcl
 # The placer's congestion estimate counts the partitions' blocked layers, which no cell inflation can relieve, so it
 # inflated the top's cells by two thirds over twenty rounds. Congestion is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+# The placement optimizer after legalization left a padding fault between two padded cells, which fails the
+# placement check, so it is off.
+export ENABLE_DPO = 0
+
+# Clock tree
+# Repair hold to 0 ps at the top. The margin of the partition covers what flat timing loses inside it, and the top's
+# paths into the partitions are timed through their views. With 10 ps, 5,005 endpoints of the top's scan chains fell
+# inside the margin, and hold repair stopped at its buffer limit (RSZ-0060) after 9,990 buffers.
+export HOLD_SLACK_MARGIN = 0
+export PRE_CTS_TCL = $(FLU_ROOT)/flow/top_before_cts.tcl
+export POST_CTS_TCL = $(FLU_ROOT)/flow/top_after_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/top_before_global_route.tcl
+# The global route stage repairs hold without a bound and would stop at the buffer limit like the tree stage did, so
+# its repair is skipped and timing is repaired once, after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report and layout
+export PRE_FINAL_REPORT_TCL = $(FLU_ROOT)/flow/top_before_final_report.tcl
+# The partition's own layout is merged into the top's GDS.
+export ADDITIONAL_GDS = $(FLU_BUILD)/results/asap7/flu_pipe/$(FLOW_VARIANT)/6_final.gds

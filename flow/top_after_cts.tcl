@@ -1,0 +1,208 @@
+# Top clock tree, after synthesis
+
+source $::env(FLU_ROOT)/flow/top_clock.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Hang each SRAM clock pin on the nearest register leaf below the top's taps
+# Only buffers are followed down from the taps, so a leaf behind a clock gate or on a partition's trunk is never
+# chosen. The tree builder's dummy loads are buffers with a floating output.
+set leaves {}
+set pending {}
+foreach tap $::top_clock_taps {
+    if {[string match clock_registers* $tap]} {
+        lappend pending [$block findNet $tap]
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set load_inst [$load getInst]
+        if {[string match BUF* [[$load_inst getMaster] getName]]} {
+            set output [[$load_inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        } else {
+            set leaf 1
+        }
+    }
+    if {$leaf} {
+        lappend leaves $net
+    }
+}
+foreach {inst_name pin_name} $::sram_clock_nets {
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach net $leaves {
+        foreach driver [$net getITerms] {
+            if {[$driver getIoType] ne "OUTPUT"} continue
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "sram clock: no register leaf for $inst_name"
+    }
+    $pin connect $best
+    puts "sram clock: $inst_name/$pin_name on [$best getName], driver [expr {$best_distance / double($dbu)}] um away"
+}
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_top_clock $::top_clock_taps
+
+# Delay each group of registers until it meets the partitions' registers at the slow corner
+# A group is a register tap, the configuration clock's tap or one clock gate. A chain of small buffers goes in ahead
+# of the group's tap buffer or gate. The gates' taps first get the delay that all their gates share.
+set groups {}
+set gate_taps {}
+foreach tap $::top_clock_taps {
+    if {![string match clock_gates* $tap]} {
+        dict set groups $tap [[$block findInst $tap] findITerm A]
+        continue
+    }
+    set pending [list [$block findNet $tap]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set load_inst [$load getInst]
+            set master [[$load_inst getMaster] getName]
+            if {[string match BUF* $master] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
+                lappend pending [[$load_inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                set gated [[[$load_inst findITerm GCLK] getNet] getName]
+                dict set groups $gated $load
+                dict lappend gate_taps $tap $gated
+            }
+        }
+    }
+}
+set target [partition_target]
+puts [format "clock: target register latency %.1f ps slow, %.1f ps fast, %d groups" [dict get $target slow] \
+    [dict get $target fast] [dict size $groups]]
+
+# Count 22 ps a stage for the shared delay, more than a stage takes, so that it never carries the latest gate past
+# the target.
+set latencies [tap_latencies [dict keys $groups]]
+dict for {tap gated} $gate_taps {
+    set latest [tcl::mathfunc::max {*}[lmap group $gated {mean [dict get $latencies [list $group slow]]}]]
+    set count [expr {int(([dict get $target slow] - $latest) / 22.0)}]
+    if {$count > 0} {
+        add_stages [[$block findInst $tap] findITerm A] $count ${tap}_delay 0
+        puts [format "clock: tap %s delayed by %d shared stages, its latest gate at %.1f ps" $tap $count $latest]
+    }
+}
+
+# Balance each group, removing stages where a group overshoots
+set stages {}
+set prefix {}
+set index 0
+dict for {group head} $groups {
+    dict set stages $group 0
+    dict set prefix $group clock_delay[incr index]
+}
+set stage_delay 15.0
+set measured {}
+set stage_delay_of {}
+for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set latencies [tap_latencies [dict keys $groups]]
+    set changed 0
+    set means {}
+    dict for {group head} $groups {
+        if {![dict exists $latencies [list $group slow]]} {
+            error "clock: no register found behind $group"
+        }
+        set now [mean [dict get $latencies [list $group slow]]]
+        lappend means $now
+        if {[dict exists $measured $group]} {
+            lassign [dict get $measured $group] latency count
+            set added [expr {[dict get $stages $group] - $count}]
+            if {$added != 0} {
+                dict set stage_delay_of $group [expr {min(max(($now - $latency) / $added, 8.0), 30.0)}]
+            }
+        }
+        dict set measured $group [list $now [dict get $stages $group]]
+        set delay [expr {[dict exists $stage_delay_of $group] ? [dict get $stage_delay_of $group] : $stage_delay}]
+        set count [expr {round(([dict get $target slow] - $now) / $delay)}]
+        if {$round == 0 && $count > 1} {
+            set count 1
+        }
+        if {$count > 0} {
+            add_stages $head $count [dict get $prefix $group] [dict get $stages $group]
+        } elseif {$count < 0 && [dict get $stages $group] > 0} {
+            set count [expr {max($count, -[dict get $stages $group])}]
+            remove_stages $head [expr {-$count}] [dict get $prefix $group]
+        } else {
+            continue
+        }
+        dict incr stages $group $count
+        incr changed [expr {abs($count)}]
+    }
+    set means [lsort -real $means]
+    puts [format "clock: round %d group means %.1f to %.1f ps slow, %d stages changed" $round [lindex $means 0] \
+        [lindex $means end] $changed]
+    if {!$changed} break
+}
+set total 0
+dict for {group count} $stages {
+    incr total $count
+}
+puts "clock: $total delay stages in [dict size $groups] groups"
+global_connect
+estimate_parasitics -placement
+report_top_clock $::top_clock_taps
+
+# Read the constraints again on the built tree
+# Port budgets then count from the mean clock arrival at the registers. ORFS has unset SDC_FILE by this stage, so the
+# path comes from FLU_SDC. read_sdc makes the clocks ideal again, so propagation is set afterwards.
+set ::clock_tree_built 1
+read_sdc $::env(FLU_SDC)
+source $::env(FLU_ROOT)/flow/scan_timing.tcl
+
+# Count the hold multicycle from scan_en in capture cycles
+# The shared scan timing counts it in launch cycles of clk, which puts the hold check of a clk_cfg register 9 ns
+# after the launch edge instead of at it.
+set_multicycle_path -hold 9 -end -from [get_ports scan_en] -to [get_clocks clk_cfg]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold at both corners
+# Hold repair is held to 6% of the cells and its stop is caught. Unbounded, it reached the flow's buffer limit
+# (RSZ-0060) with 9,982 buffers on 3,121 endpoints and failed the stage.
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 6} message]} {
+    puts "hold repair: stopped at the buffer limit, $message"
+}
+
+# Legalize the repair buffers
+source $::env(FLU_ROOT)/flow/before_legalize.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree after repair
+report_top_clock $::top_clock_taps
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns

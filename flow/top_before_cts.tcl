@@ -1,0 +1,234 @@
+# Top clock trunk
+
+source $::env(FLU_ROOT)/flow/before_legalize.tcl
+source $::env(FLU_PARAMETERS)
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Sort the loads of clk
+# SRAM and register file clock pins come off the net and are hung on a register leaf after the tree is built,
+# because the tree builder would give them a macro tree of their own.
+set ::sram_clock_nets {}
+set partitions {}
+set divider {}
+set gates {}
+set registers {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master in $::env(FLU_MACROS)} {
+        lappend ::sram_clock_nets $name [[$iterm getMTerm] getName]
+        $iterm disconnect
+    } elseif {$master eq "flu_pipe"} {
+        lappend partitions $iterm
+    } elseif {[string match u_cfg_clock_div* $name] || [string match u_cfg_clock_mux* $name]} {
+        lappend divider $iterm
+    } elseif {[string match ICG* $master]} {
+        lappend gates $iterm
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend registers $iterm
+    } else {
+        error "clock: unexpected load $name ($master) on clk"
+    }
+}
+if {[llength $partitions] != 4 || [llength $divider] != 2 || ![llength $::sram_clock_nets]} {
+    error "clock: found [llength $partitions] partitions, [llength $divider] divider pins and\
+        [expr {[llength $::sram_clock_nets] / 2}] SRAM clock pins on clk"
+}
+puts "clock: [llength $registers] registers, [llength $gates] clock gates,\
+    [expr {[llength $::sram_clock_nets] / 2}] SRAM clock pins and [llength $partitions] partitions on clk"
+
+# Add one buffer at a point in um, driven by a net, and return its output net
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Run a trunk from one point to another, with a repeater at least every 120 um
+proc clock_segment {name master x0 y0 x1 y1 input} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set repeaters [expr {max(int(ceil($length / 120.0)) - 1, 0)}]
+    set net $input
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set along [expr {$length * $index / ($repeaters + 1)}]
+        set across [expr {abs($x1 - $x0)}]
+        if {$along <= $across} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+        }
+        set net [clock_buffer ${name}_repeater$index $master $x $y $net]
+    }
+    return [clock_buffer $name $master $x1 $y1 $net]
+}
+
+# Centre of the bounding box of some pins, in um
+proc pin_centre {iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    return [list $x $y]
+}
+
+# Move loads onto a net
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Lay out the H-tree
+# The root sits under the clk pin at the north-edge centre. The trunk runs along the middle of the north strip,
+# splits between each pair of partitions and ends in a buffer right over each partition's clock pin, so that the
+# last net, which the layer rule does not hold, is only a few um long.
+set pin_x {}
+foreach iterm $partitions {
+    lassign [$iterm getAvgXY] found x y
+    lappend pin_x [expr {double($x) / $dbu}]
+}
+set pin_x [lsort -real $pin_x]
+lassign [[lindex $partitions 0] getAvgXY] found x pin_y
+set pin_y [expr {double($pin_y) / $dbu}]
+lassign $::floorplan(core) core_x0 core_y0 core_x1 core_y1
+set trunk_y [expr {($pin_y + $core_y1) / 2}]
+set root_x $::floorplan(centre)
+set root_y [expr {$core_y1 - 3}]
+set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
+set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
+set centre_x [expr {($west_x + $east_x) / 2}]
+
+set root [clock_buffer clock_root $trunk_master $root_x $root_y $clock_net]
+set centre [clock_segment clock_centre $trunk_master $root_x $root_y $centre_x $trunk_y $root]
+set branch(0) [clock_segment clock_west $trunk_master $centre_x $trunk_y $west_x $trunk_y $centre]
+set branch(1) [clock_segment clock_east $trunk_master $centre_x $trunk_y $east_x $trunk_y $centre]
+foreach side {0 1} name {clock_west clock_east} x [list $west_x $east_x] {
+    set input [[[$block findInst $name] findITerm A] getNet]
+    set tap_branch($side) [clock_buffer ${name}_taps $trunk_master $x [expr {$trunk_y - 2}] $input]
+}
+foreach iterm $partitions {
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {double($x) / $dbu}]
+    set column [lsearch -real $pin_x $x]
+    set side [expr {$column / 2}]
+    set net [clock_segment clock_pipe$column $trunk_master [expr {$side ? $east_x : $west_x}] $trunk_y $x \
+        [expr {$pin_y + 2}] $branch($side)]
+    move_loads [list $iterm] $net
+}
+puts [format "clock: root at %.2f %.2f um, trunk at y = %.2f um, branches at x = %.2f and %.2f um" $root_x $root_y \
+    $trunk_y $west_x $east_x]
+
+# Feed the top's clock gates from the centre of the trunk and its registers from the branches
+# The partitions' registers lie some 300 ps behind their clock pins, so every tap of the top must arrive early
+# enough to be delayed onto them after the tree is built. Gated registers sit behind two trees and a gate, so their
+# taps start earliest. The registers' taps hang on a buffer of their own beside each branch buffer, so that they do
+# not load the partitions' trunk. Each tap sits where the tree builder puts its root, at the centre of its loads,
+# and is fed by its own repeated trunk. Loads in the channels between partitions get taps of their own, so that no tap falls
+# inside a partition.
+set ::top_clock_taps {}
+set pipe_width [lindex $::floorplan(pipe_size) 0]
+set channels [list [expr {($core_x0 + [lindex $::floorplan(pipe_x) 0]) / 2}]]
+foreach left [lrange $::floorplan(pipe_x) 0 2] right [lrange $::floorplan(pipe_x) 1 3] {
+    lappend channels [expr {($left + $pipe_width + $right) / 2}]
+}
+lappend channels [expr {([lindex $::floorplan(pipe_x) 3] + $pipe_width + $core_x1) / 2}]
+set tap_loads {}
+foreach kind {gates registers} {
+    foreach iterm [set $kind] {
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
+        if {$y < $pin_y} {
+            set distances [lmap channel $channels {expr {abs($channel - $x)}}]
+            set name clock_${kind}_channel[lsearch -real $distances [tcl::mathfunc::min {*}$distances]]
+        } elseif {$kind eq "gates"} {
+            set name clock_gates
+        } else {
+            set name clock_registers[expr {$x < $west_x ? 0 : ($x < $centre_x ? 1 : ($x < $east_x ? 2 : 3))}]
+        }
+        dict lappend tap_loads $name $iterm
+    }
+}
+dict for {name iterms} $tap_loads {
+    lassign [pin_centre $iterms] x y
+    if {[string match clock_gates* $name]} {
+        set net [clock_segment $name $trunk_master $centre_x $trunk_y $x $y $centre]
+    } else {
+        set side [expr {$x < $centre_x ? 0 : 1}]
+        set net [clock_segment $name $trunk_master [expr {$side ? $east_x : $west_x}] $trunk_y $x $y \
+            $tap_branch($side)]
+    }
+    move_loads $iterms $net
+    lappend ::top_clock_taps $name
+    puts [format "clock: tap %s at %.2f %.2f um drives %d loads" $name $x $y [llength $iterms]]
+}
+
+# Put the divider and the clock mux beside the root, on the clk net itself
+# With several corners in one session, the timer gives the divided clock the slow corner's latency up to the divider
+# at the fast corner too. Clocking the divider straight from the pin keeps that latency, and the error, near zero.
+# The configuration clock is delayed after the mux instead.
+foreach iterm $divider {
+    set inst [$iterm getInst]
+    $inst setLocation [expr {round(($root_x + 4) * $dbu)}] [expr {round(($root_y - 1) * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+set net [clock_buffer clock_divider $trunk_master [expr {$root_x + 2}] $root_y $clock_net]
+move_loads $divider $net
+
+# Give the configuration clock a tap after the mux
+set mux [$block findInst u_cfg_clock_mux.u_mux]
+set cfg_net [[$mux findITerm Y] getNet]
+set cfg_loads {}
+foreach iterm [$cfg_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+        lappend cfg_loads $iterm
+    }
+}
+lassign [pin_centre $cfg_loads] x y
+set net [clock_segment clock_config $trunk_master [expr {$root_x + 4}] [expr {$root_y - 1}] $x $y $cfg_net]
+move_loads $cfg_loads $net
+lappend ::top_clock_taps clock_config
+puts [format "clock: tap clock_config at %.2f %.2f um drives %d loads" $x $y [llength $cfg_loads]]
+
+# Build the tree below the taps and every clock gate
+# The flow reads CTS_ARGS after this hook, so the net list is handed over there. Without the list the tree builder
+# would buffer the trunk again, and a gate's net that is left out gets no tree.
+set tree_nets {}
+set pending $::top_clock_taps
+while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend pending [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+puts "clock: tree built on [llength $tree_nets] nets"
+global_connect
