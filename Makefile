@@ -7,7 +7,7 @@ NUM_CORES = 8
 BUILD = $(CURDIR)/build/flow
 VARIANT ?= base
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLU_ROOT=$(CURDIR) FLOW_VARIANT=$(VARIANT)
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLU_ROOT=$(CURDIR) FLOW_VARIANT=$(VARIANT)
 ORFS_PIPE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/flu_pipe/config.mk
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/flu_top/config.mk
 
@@ -288,7 +288,8 @@ eco-top: route-top
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; fi
 
 # Full rebuild and sign-off of both levels, outside CI (hours)
-# Run it as make -j 2 signoff, so that the partition's sign-off runs beside the top's flow. A level whose sign-off
+# Run it as make -j 2 signoff, so that the partition's sign-off runs beside the top's flow.
+# ORFS itself always runs as one job, because its stages write several files in one recipe. A level whose sign-off
 # says FAIL, or an own check that fails and is not listed in signoff/pending, makes it fail.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = scan-shift four-state check-targets rule-report flat-timing clock-skew bumps-current
