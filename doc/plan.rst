@@ -196,5 +196,29 @@ its pins. AXI4-Lite, the clocks, resets and scan sit on the north edge.
 In each partition, the north half is a row of four way slices. In each slice the way's two macros face a shared channel,
 bank 0 mirrored with its pins facing east and bank 1 with its pins facing west, and the bank select sits in that channel.
 The south half holds the hash, the decoders, the compares and the two action macros, and the request and result logic
-runs along the south edge by the pins. The flow's documents (``doc/flow.rst``) derive the outlines, halos, budgets and
-power grid.
+runs along the south edge by the pins. The flow's documents (``doc/flow.rst``) derive the halos, budgets and power
+grid.
+
+Outlines
+~~~~~~~~
+
+The outlines below are final from RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - level
+     - outline (um)
+     - derivation
+   * - ``flu_pipe``
+     - 178.308 x 171.720 (core 176.148 x 169.560)
+     - The core width is four way slices, 4 x (2 x 16.72 + 10.584) um. The height then gives 53% utilization: 3,183
+       um2 of expected placed cells (the synthesized area with the scan swap, times 1.06) and 12,640 um2 of macros
+       over 29,868 um2 of core. A margin of 1.08 um surrounds the core.
+   * - ``flu_top``
+     - 767.556 x 225.720
+     - The width is the row of four partitions with three 10 um channels, a 10 um channel and a 10 um column east of
+       pipe 3 for the exception queue, and 2.16 um margins. The height is the partition, a 6 um south strip for the
+       port buffers and a 48 um north strip for the top's logic. The aspect is 3.40 to 1, which the row of four
+       nearly square partitions sets; the strips bring it from the 4.2 to 1 of the row alone to about 3 to 1.

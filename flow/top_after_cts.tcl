@@ -1,4 +1,4 @@
-# Top clock tree, after synthesis
+# Top clock tree, once built
 
 source $::env(FLU_ROOT)/flow/top_clock.tcl
 set block [ord::get_db_block]

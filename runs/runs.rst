@@ -90,6 +90,67 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 513 after pass 3
      - 54% util, 2,607 hold buffers
      - ``flu_pipe_clock_and_route.rst``
+   * - pipe route 4
+     - flu_pipe
+     - GDS, sign-off FAIL (6 checks)
+     - +0.3
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 23,191 cells, 54.1% util
+     - ``flu_pipe_route_and_signoff.rst``
+   * - pipe route 5
+     - flu_pipe
+     - GDS, sign-off FAIL (4 checks)
+     - +9.2
+     - 0
+     - -16.5
+     - 0
+     - 0
+     - 22,456 cells, 53.9% util
+     - ``flu_pipe_route_and_signoff.rst``
+   * - pipe route 6
+     - flu_pipe
+     - GDS, sign-off FAIL (slack, ir)
+     - +15.0
+     - 0
+     - -14.7
+     - 0
+     - 0
+     - 22,004 cells, 53.8% util
+     - ``flu_pipe_route_and_signoff.rst``
+   * - top route 2
+     - flu_top
+     - global route (stopped after 44 min)
+     - not read
+     - not read
+     - not read
+     - not converging, 4,911 cells in a channel
+     - not run
+     - not read
+     - ``flu_top_clock_and_route.rst``
+   * - top route 5
+     - flu_top
+     - global route (stopped)
+     - -194 after tree
+     - -2,554
+     - -278
+     - 5,616 to 8,234 gcells
+     - not run
+     - 49,590 cells, 76.5% util
+     - ``flu_top_clock_and_route.rst``
+   * - top route 6
+     - flu_top
+     - global route (stopped after 52 min)
+     - as run 5
+     - as run 5
+     - as run 5
+     - about 4,000 gcells, 20k tracks
+     - not run
+     - 49,590 cells
+     - ``flu_top_clock_and_route.rst``
 
-Placement rows give hold before clock tree synthesis and hold repair. The route rows rest on global-route parasitics
-and typical-only SRAM views. No level has been routed to completion yet.
+Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
+rows 4 to 6 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+typical-only SRAM views.

@@ -2,15 +2,15 @@ name,figure,value
 flu_pipe,bench_latency_cycles,10
 flu_pipe,bench_lookups_per_cycle,2
 flu_pipe,bench_writes_per_cycle,0.5
-flu_pipe,cell_area_um2,3333.22
+flu_pipe,cell_area_um2,3299.31
 flu_pipe,core_area_um2,29867.7
 flu_pipe,die_area_um2,30619
 flu_pipe,excepted_endpoints,0
 flu_pipe,exceptions,2
-flu_pipe,hold_slack_ns,-0.016453
+flu_pipe,hold_slack_ns,-0.014674
 flu_pipe,period_ns,1
-flu_pipe,power_mw,97.1815
-flu_pipe,setup_slack_ns,0.009228
+flu_pipe,power_mw,97.0215
+flu_pipe,setup_slack_ns,0.015042
 flu_pipe,synth_cells,19358
 flu_pipe,timed_endpoints,19781
-flu_pipe,wire_length_um,291252
+flu_pipe,wire_length_um,288256

@@ -41,7 +41,7 @@ export ENABLE_DPO = 0
 
 # Clock tree
 # Repair hold to 0 ps at the top. The margin of the partition covers what flat timing loses inside it, and the top's
-# paths into the partitions are timed through their views. With 10 ps, 5,005 endpoints of the top's scan chains fell
+# paths into the partitions are timed through their views. With 10 ps, 5,005 of the top's endpoints fell
 # inside the margin, and hold repair stopped at its buffer limit (RSZ-0060) after 9,990 buffers.
 export HOLD_SLACK_MARGIN = 0
 export PRE_CTS_TCL = $(FLU_ROOT)/flow/top_before_cts.tcl

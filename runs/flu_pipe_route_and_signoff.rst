@@ -1,0 +1,152 @@
+flu_pipe: detailed route, GDS and first sign-off
+================================================
+
+Run 4 took the partition from run 3's global route (``runs/flu_pipe_clock_and_route.rst``) through detailed route and
+the final stage (``make final-pipe``, eight threads), and the full ``signoff run signoff/flu_pipe.toml`` then read it.
+It was the first routed partition and decided the changes of run 5.
+
+Run 4
+-----
+
+Detailed route converged in four passes and 17 minutes::
+
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0195] Start 4th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off run (``signoff 1.6d``, three threads, 30 minutes) failed on six checks and passed the other 22, among them
+``routing``, ``drc`` (65 of 324 windows), ``lvs``, ``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``electrical`` and
+``sdc``::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.00032 ns (at least 0), scan_in[2] to u_update_receiver.upd_rdata[119]$_SDFF_PN0_/SI
+    FAIL  clocks       5 of 10 items passed
+            fail port_skew/func/SS/clk: 0.061397 ns (at most 0.05), u_update_receiver.upd_rdata[66]$_SDFF_PN0_/CLK
+            fail slew/func/TT: 166.18 ps (at most 60), u_update_receiver.upd_rdata[66]$_SDFF_PN0_/CLK; 5 of 3302 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.98686 % (at most 0.8), 6.91 mV at clkbuf_leaf_42_clk_regs (114.426, 164.97)
+            fail drop/VSS: 1.3676 % (at most 0.8), 9.57 mV at place5579 (142.344, 10.8)
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+
+The seventh failure, ``record``, only asks for the row that ``--record`` writes into ``runs/signoff.csv``.
+
+Setup passed with 0.25 ps to spare, on ``rst_n`` to ``block_rst_n`` at the slow corner. The placer had put that
+register in the middle of its loads, so the 800 ps budget left 200 ps for the wire from the pin.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+* Clock slew and port skew. The SRAM clock pins were hung on the nearest register leaf after the tree was built. Five
+  leaves then drove an SRAM clock pin and up to 62 um of wire besides their registers, and their registers saw 166 ps
+  of slew and arrived 61 ps after the mean. ``flow/after_cts.tcl`` now gives each SRAM a twin of that leaf's buffer,
+  placed beside the SRAM's clock pin and fed from the leaf's own input net.
+* IR drop. The voltage map puts the drop in the logic rows, between the M5 straps, where the rails carry the current
+  over 5.4 um on either side. The drop grows with the square of that span, so ``flow/pipe_pdn.tcl`` now places the core
+  M5 straps every 5.4 um instead of 10.8 um.
+* Reset register. ``flow/pipe_after_global_place.tcl`` moves ``block_rst_n`` to the top row of the way channel nearest
+  the ``rst_n`` pin after global placement, ahead of scan stitching. ``flow/pipe_pins.tcl`` puts ``rst_n`` beside ``clk``
+  in the middle of the north edge, which shortens the top's longest wire to a partition's ``rst_n`` pin from 367 um to
+  293 um.
+* ``test_mode`` is a port of the plan that the partition's own logic never reads. It is listed under ``[[allow]]``
+  with that reason.
+* The partition's mutant survivors are all in the SEC-DED decoder and the miss report. The testbench needs single-bit
+  errors at more bit positions in every way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - figure
+     - run 4
+     - run 5
+     - run 6
+   * - setup WNS, func, SS (ps)
+     - +0.25 (``rst_n``)
+     - +9.2
+     - +15.0
+   * - hold WNS, func, FF (ps)
+     - -0.32
+     - -16.5 (``rst_n`` to ``block_rst_n``)
+     - -14.7 (``rst_n`` to ``block_rst_n``)
+   * - clock slew at TT (ps)
+     - 166
+     - 26
+     - 23
+   * - port skew at SS (ps)
+     - 61
+     - 78
+     - 32
+   * - IR drop, VDD / VSS
+     - 0.99% / 1.37%
+     - 1.11% / 1.06%
+     - 1.12% / 1.02%
+   * - routing violations, DRC
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - wire length (um)
+     - 290,452
+     - 291,252
+     - 288,256
+   * - placed cells, utilization
+     - 23,191, 54.1%
+     - 22,456, 53.9%
+     - 22,004, 53.8%
+   * - power on the workload (mW, TT)
+     - 97.1
+     - 97.2
+     - 97.0
+
+Run 5
+-----
+
+Run 5 rebuilt the partition from its floorplan with those changes (three threads, 60 minutes) and was signed off with
+``--record``. Slew, structure and the mutants passed, and the drop in the logic rows fell, but four checks failed::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst input264/A 0.3497 ns (at most 0.32)
+    FAIL  slack        32 of 36 items passed
+            fail hold/func/FF: -0.016453 ns (at least 0), rst_n to block_rst_n$_DFF_P_/D; 1 of 7861 endpoints miss
+    FAIL  clocks       7 of 10 items passed
+            fail port_skew/func/SS/clk: 0.078416 ns (at most 0.05), u_update_receiver.upd_rdata[7]$_DFF_P_/CLK at 0.3402
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.1111 % (at most 0.8), 7.78 mV at sram_clock_buffer_g_way__3___u_way_u_bank0_u_ram
+
+The SRAM clock buffers had been placed at the SRAMs' clock pins. Their shared input nets then ran up to 68 um to
+them, which delayed every register leaf on those nets (port skew 78 ps), and the ``BUFx24`` copies at the core's edge
+made the worst supply spots. The ``rst_n`` port buffer had stayed in the way channel west of the pin while the
+register went to the channel east of it, so the path ran 40 um down one channel and back, and hold repair could not
+add delay there without losing setup.
+
+Run 6 therefore places each SRAM clock buffer (now ``BUFx12f``) beside the leaf buffer it parallels, so that it alone
+drives the wire to its SRAM, and moves the ``rst_n`` port buffer beside the reset register.
+
+Run 6
+-----
+
+Run 6 repeated run 5 from global placement with both fixes (four threads, 40 minutes) and is the partition that the
+top reads. Its sign-off (``--record``) passed 25 checks, among them ``clocks``, ``electrical``, ``routing``, ``drc``,
+``lvs``, ``equiv``, ``gatesim``, ``coverage`` (100% of lines and branches) and ``mutants`` (30 of 30, control 19 of
+20), and failed two::
+
+    FAIL  slack        32 of 36 items passed
+            fail hold/func/FF: -0.014674 ns (at least 0), rst_n to block_rst_n$_DFF_P_/D; 3 of 7861 endpoints miss
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.1169 % (at most 0.8), 7.82 mV at clkbuf_4_3__f_clk_regs (108.324, 100.17)
+            fail drop/VSS: 1.0184 % (at most 0.8), 7.13 mV at clkload1 (107.919, 100.44)
+
+The flow's repair saw +0.7 ps of hold on the reset path after the tree, and sign-off sees -14.7 ps. The flow's
+constraints count the ten SRAM clock pins in the mean clock arrival that the port budgets start from, and those pins
+arrive later than the registers, so the flow's input delay starts later than sign-off's. The worst drop is now at the
+clock buffers by the SRAM row, not in the logic rows.
+
+The rule report on run 6 (``scripts/rule_report.py``) is clean: no signal shape on a reserved M6 track, no trunk wire
+off M5 and M6 (run 5 had 11 um of trunk on M4), and no padding fault. The scan shift simulation passes on all four
+chains (825 and 826 flops).
+
+An ECO round (``flow/eco.tcl``) was tried on run 5's database. Its hold repair added 55 buffers, and its detailed route
+then stopped with a segmentation fault after ``checkConnectivity break`` errors on nets that the repair had not
+touched, so the ECO is not part of the final stage yet and the hold miss stays open.

@@ -1,0 +1,252 @@
+flu_top clock tree and routing
+==============================
+
+The top was taken from placement through clock tree synthesis into global routing, with the partition's routed
+views in ``build/flow/flu_pipe/base/abstract/`` (version 2 from run 3 on). Global routing did not converge, so no
+routed database, final database or GDS of the top exists yet. You can rebuild each stage with ``make cts-top``,
+``make grt-top``, ``make route-top`` and ``make final-top``, and read the clock and timing figures of a built stage
+again with ``make clock-report-top TOP_STAGE=4_cts`` (or ``5_1_grt``, ``6_final``). Every run used eight threads.
+The partition is timed by its Liberty views and the SRAMs by typical-only views, so all timing figures are
+estimates.
+
+Clock tree
+----------
+
+``flow/top_before_cts.tcl`` builds the trunk before the tree builder runs. A root buffer sits under the ``clk`` pin
+at the north-edge centre, and an H-tree of ``BUFx12f`` buffers runs along the middle of the north strip
+(y = 201.1 um). It splits at the middle of the four clock pins and again between each pair of partitions (x = 185.8 and 562.4 um), and ends
+in a buffer 2 um above each partition's ``clk`` pin, so that the only net the layer rule does not hold is a few um
+long. A repeater goes in at least every 120 um. The divider and the clock mux sit beside the root.
+
+The top's own sinks hang on taps. All 59 clock gates share one tap fed from the centre of the trunk (a second one
+serves the gates in a channel, if any), and the registers get one tap for each column, fed from a buffer beside each
+branch buffer so that they do not load the partitions' trunk. The tree builder is run with ``-clk_nets`` on the taps
+and on every gate's output net, and builds nothing above them. It moves the driver of each listed net to the centre
+of its sinks, so each tap is placed there from the start and fed by a repeated trunk of its own.
+
+The SRAM and register file clock pins are taken off ``clk`` before the tree and hung on the nearest register leaf
+afterwards, as in the partition. The leaf search in ``flow/top_after_cts.tcl`` starts from the register taps, so it
+can never pick a partition's trunk.
+
+Balance across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views carry the partition's internal latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+``clk``. The tree builder would take such arcs into account for a macro among the sinks of a net it builds (its
+``-no_insertion_delay`` switch turns that off), but the partitions hang on the hand-built trunk and never reach it,
+so ``flow/top_after_cts.tcl`` does the balance itself. It aims the top's registers 50 ps ahead of the
+partitions' latest register (clock pin arrival plus the latest arc), half the skew limit. It then puts a chain of
+``BUFx2`` stages ahead of every register tap, the configuration clock's tap and every clock gate, measures the mean
+latency of each group's registers at the slow corner, and adds or removes stages until each group is within half a
+stage of the target. The gates' tap first gets the delay that all its gates share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - view
+     - slow corner (ps)
+     - fast corner (ps)
+   * - earliest arc, version 1
+     - 187.5
+     - not read
+   * - latest arc, version 1
+     - 349.7
+     - 265.0
+   * - earliest arc, version 2
+     - 217.0
+     - 145.1
+   * - latest arc, version 2
+     - 345.9
+     - 256.2
+   * - ``clk`` pin capacitance, placed / routed views
+     - 1529 fF / 19.6 fF (v1), 9.8 fF (v2)
+     -
+
+Timing of the tree
+~~~~~~~~~~~~~~~~~~
+
+Run 1 balanced each register tap with a single chain, and the clock gates behind the gates' tap sat more than
+100 ps apart. Some chains overshot in the second round and could not be taken back::
+
+    clock: round 2 group means 496.4 to 684.2 ps slow, 28 stages added
+    clock: corner slow top registers 9513 insertion 528.5 to 689.8 ps skew 161.2 ps
+
+With one group for each gate, a shared stage count on the gates' tap and removal of surplus stages, run 2 converged
+in three rounds with 333 stages::
+
+    clock: round 3 group means 533.6 to 550.3 ps slow, 0 stages changed
+    clock: corner slow top registers 9513 insertion 525.1 to 557.2 ps skew 32.0 ps
+    clock: corner slow top registers and partitions' latest 525.1 to 594.1 ps skew 69.0 ps
+
+With several corners in one session, OpenSTA mixes the corners in the latency of the divided clock. In run 2
+``clk_cfg`` sat 128 ps late at the fast corner (490 ps against 362 ps in a session with the fast corner alone), and
+hold repair then filled the ``clk`` to ``clk_cfg`` paths with up to 30 hold buffers, which broke their setup at the
+slow corner by 72 ps. From run 3 the divider and the mux are clocked straight from the ``clk`` net and the
+configuration clock is delayed after the mux. This did not remove the error. In run 5 the registers of ``clk_cfg``
+read 550 ps at the slow corner in the flow's session but 662 ps in a session with the slow corner alone, which is
+how sign-off times them, and 499 ps against 382 ps at the fast corner.
+
+In run 5 the tree builder also cloned the gates' tap (``clone_1_clock_gates``) to drive the seven gates of the
+exception queue in the column east of pipe 3. The clone hangs beside the tap, so the search below the tap missed
+those gates, and their 798 registers got no delay chain. They are neither balanced nor counted in the figures
+below. The search must also start from every clone of a tap.
+
+Hold repair after the tree stopped the stage twice at the flow's buffer limit (RSZ-0060), with 9,990 buffers at a
+margin of 10 ps (5,005 endpoints) and 9,982 buffers at 0 ps (3,121 endpoints)::
+
+    [INFO RSZ-0046] Found 3121 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9982 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The top now repairs hold to 0 ps (``HOLD_SLACK_MARGIN``), ``flow/top_after_cts.tcl`` bounds hold repair to 6% of the
+cells and catches its stop, and global routing repairs nothing (``SKIP_INCREMENTAL_REPAIR``), since its own hold
+repair is not bounded. Most of the endpoints left after the 2,995 buffers of run 5 are scan inputs of ``clk_cfg``
+registers fed from ``clk`` registers, which see the latency error above, and scan inputs in the exception queue fed
+from its unbalanced gated registers.
+
+Power grid
+----------
+
+``check_power_grid`` finds every shape of VDD and VSS connected, with the partitions and the three top macros on the
+grid. ``flow/power_lines.tcl`` places 16,896 V6 vias on each net between the top's M7 lines and the partitions' M6
+pins. The M6 to M7 vias of pdngen now use ``-cut_pitch {0.34 0.08}``, three 32 nm cuts 48 nm apart along the strap,
+against the 34 nm of the default. ``flow/top_before_final_report.tcl`` gives M8 and M9 the extraction rules'
+resistance (8.4e-3 and 8.9e-3), so that the final report's drop analysis runs.
+
+Placement and global route
+--------------------------
+
+The first global route of the built tree (run 2) did not converge. After 44 minutes it had run all 30 extra
+iterations, started them again and dropped the non-default rule of clock nets one by one::
+
+    [INFO GRT-0102] Start extra iteration 29/30
+    [INFO GRT-0102] Start extra iteration 1/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clock_gates
+
+The placement showed the cause. The placer had put 4,911 of the top's cells in the 10 um channel between pipe 2 and
+pipe 3, 4,005 of the update path and 914 of the exception queue, and all their nets had to climb that channel to
+the north strip. ``flow/top_channels.tcl`` now places a soft blockage over each of the three channels before global
+placement. A hard one also covers the end cells of the channel's rows and fails the placement check. With the
+blockages the channels are empty, and 1,406 cells (472 of them the exception queue's) sit in the 21 um column east of
+pipe 3, by the queue's pins.
+
+The placement optimizer after legalization (``ENABLE_DPO``) then left one padding fault between two padded cells,
+which stops the flow, so it is off for the top.
+
+The global route of run 5 still did not converge. Every overflowing gcell lies in the north strip between x = 300
+and 500 um, where the partitions' miss and hit buses meet the update path, or on the horizontal layers over pipe 2
+next to it. The overflowing gcells at the congestion report's 5th, 10th and 15th extra iteration were 5,792, 5,616
+and 8,234::
+
+    violation type: Horizontal congestion
+            comment: capacity:6 usage:13 overflow:7
+            bbox = (464.5500, 197.2200) - (465.1200, 197.7900) on Layer -
+
+Run 6 routed run 5's tree again with the derating of M2 to M6 lowered from 0.25 to 0.15 in
+``flow/top_before_global_route.tcl``, and from the command line only with ``GLOBAL_ROUTE_ARGS="-congestion_iterations
+15 -congestion_report_iter_step 5 -allow_congestion -verbose"``. The overflow fell to 3,934 gcells (22,276 tracks of
+overflow in all) by the 10th iteration. The router then started round after round of iterations, dropping
+non-default rules from clock nets each time, and the overflow stayed between 3,927 and 4,053 gcells (19,731 to 21,901
+tracks). Run 6 was stopped in its seventh round after 52 minutes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * -
+     - run 2
+     - run 5
+     - run 6
+   * - change
+     - one chain per gate, removal of surplus stages
+     - channels blocked, views version 2, hold repair bounded
+     - M2 to M6 derated by 0.15
+   * - cells after the tree
+     - not read
+     - 49,590 (7,456 um2 of cells, 76.5% with the partitions)
+     - as run 5
+   * - delay stages, hold buffers after the tree
+     - 333, 23
+     - 300, 2,995
+     - as run 5
+   * - top register insertion, slow (ps)
+     - 532 to 571
+     - 518 to 560 (flow session), 518 to 663 (slow alone)
+     - as run 5
+   * - top register skew, slow / fast (ps)
+     - 39 / 39 (fast alone)
+     - 41 (flow session), 144 (slow alone) / 66 (fast alone)
+     - as run 5
+   * - partitions' clock pin, slow / fast (ps)
+     - 235 to 244 / 159 to 169
+     - 233 to 235 / 158 to 161
+     - as run 5
+   * - partitions' latest register, slow / fast (ps)
+     - 584 to 594 / 424 to 434
+     - 579 to 581 / 414 to 417
+     - as run 5
+   * - top registers against the partitions' latest, slow / fast (ps)
+     - 62 / 108
+     - 62 (flow session), 144 (slow alone) / 101 (fast alone)
+     - as run 5
+   * - setup WNS / TNS after the tree, slow (ps)
+     - -125 / -11,214
+     - -194 / -2,554 (slow alone)
+     - as run 5
+   * - hold WNS / TNS after the tree, fast (ps)
+     - -157 / -1,458 (fast alone)
+     - -199 / -22,958 (fast alone)
+     - as run 5
+   * - global route
+     - stopped after 44 min, not converging
+     - stopped after 22 min, 8,234 gcells at iteration 15
+     - stopped after 52 min, about 4,000 gcells in every round
+   * - detailed route, DRC count
+     - not reached
+     - not reached
+     - not reached
+
+Runs 1, 3 and 4 are left out of the table. Run 1 stopped in repair after the tree, and runs 3 and 4 stopped at the
+buffer limit. Cell counts and timing after placement of run 5 were 48,172 instances and a setup WNS of -3.9 ps
+(``u_pipe0/rst_n``) with ideal clocks. Run times of run 5 were 99 s of synthesis, 99 s of floorplan, 10.5 min of
+placement and 7.3 min for the tree with its repair.
+
+Open points
+-----------
+
+The top does not route. The centre of the north strip carries more horizontal wiring than its 48 um hold at the
+present placement density, and no derating setting tried here closes the gap. A taller strip, a lower density over the
+update path, or narrower buses at the partitions' north edge are the candidates, and each needs a new floorplan.
+
+The latency that OpenSTA gives ``clk_cfg`` depends on which corners are loaded, by up to 112 ps at the slow corner.
+The flow's repair works on the wrong figure, and the configuration clock's chain is set on it. A generated clock
+defined without the register in its source path (``-combinational`` on the mux, as the master of the divided clock)
+would need a change to ``constraints/flu_top.sdc``, and that file is not part of this work.
+
+The shared ``flow/scan_timing.tcl`` counts ``set_multicycle_path -hold 9`` from ``scan_en`` in launch cycles of
+``clk``, which puts the hold check of a ``clk_cfg`` register 9 ns after the launch edge (-9.2 ns of hold slack).
+``flow/top_after_cts.tcl`` and ``flow/top_clock_report.tcl`` add ``-hold 9 -end`` for ``clk_cfg`` endpoints. The
+shared file should say ``-end`` itself.
+
+``rst_n`` runs from the top's pin straight to the four partitions against a budget of half the period, and misses
+setup by up to 106 ps after the tree at ``u_pipe0/rst_n`` (run 2, version 1 views). The budget needs a look
+together with the partition's own.
+
+Clock gate enables lose about 200 ps against the registers they gate, because each gate drives its own tree. The
+worst enable paths (``u_update.u_miss.u_winner_gate``, the gates of the exception queue) missed setup by up to 168 ps
+after the tree in run 2.
+
+The flat skew of 100 ps cannot be shown from the views alone. The view's earliest arc lies 129 ps ahead of its
+latest (version 2, slow corner), and whether it is a register is not known here. The figures above count the top's
+registers against the partitions' latest register only. The partition's insertion delay of 579 to 581 ps at the slow
+corner is within 600 ps.
+
+The exception queue was not fenced into its column. With the channels blocked, the placer put 472 of its cells and
+934 others into the column east of pipe 3 by itself.
+
+Not checked: the trunk-layer and reserved-track rule report, sign-off timing with extracted parasitics, IR drop,
+DRC and LVS, since no routed database exists.

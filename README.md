@@ -8,49 +8,59 @@ the VF's default action, ages idle entries over 8-bit stamps, and queues keys th
 implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pipe`, placed four times) and a top level
 (`flu_top`), with 43 SRAM macros.
 
-![flu_top after placement: the four partitions in a row, the top's logic and macros in the north strip](doc/images/flu_top_placed.png)
+![flu_top after its clock tree: the four routed partitions in a row, the top's logic packed into the middle of the north strip](doc/images/flu_top_cts.png)
 
-The picture is the placed top (`make place-top`, commit and run as in the table below), drawn by
-`scripts/draw_layout.py`. Macros and partitions are blue, standard cells red by density.
+The picture is the top after its clock tree (top run 5, `build/flow/results/asap7/flu_top/base/4_cts.odb`), drawn by
+`scripts/draw_layout.py`; the top is not routed yet. Macros and partitions are blue, standard cells red by density.
+The top's cells fill only the middle 340 um of the 767 um north strip, which is where its global route overflows.
+`doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size, and every testbench run passes
-on the RTL. The partition has a clock tree and a global route with no overflow (`runs/flu_pipe_clock_and_route.rst`),
-but its detailed route was stopped at 513 violations. Routing of both levels, GDS and the full `signoff run` are the
-next milestone. Figures below come from the commit that holds this README and the runs
-recorded in `runs/runs.rst`. Timing at placement rests on placement parasitics, ideal clocks and typical-only SRAM
-views, so it is an estimate.
+The design is **not signed off**, and the RTL is not frozen yet. The partition `flu_pipe` is routed to GDS and its
+full `signoff run` passes 25 checks and fails two (hold on one reset path, and IR drop). The top `flu_top` has its
+clock tree as planned, but its global route does not converge in the middle of the north strip, where the
+partitions' miss and hit buses meet the update path, so the top has no routed database, GDS or full sign-off yet.
+That needs a floorplan change (a taller strip, or less wiring density over the update path) before any RTL change
+is judged. Partition figures come from partition run 6 (`runs/flu_pipe_route_and_signoff.rst`), built with the
+scripts of commit cc6ed3d; top figures from top run 5 (`runs/flu_top_clock_and_route.rst`); bench figures from
+`signoff run` at the commit that holds this README. SRAM timing rests on typical-only views, so it is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
-| lookups per cycle (block) | 2.0 | 2.0 | bench run `test=workload` (`signoff run --only bench`) |
+| lookups per cycle (block) | 2.0 | 2.0 | bench run `test=workload` |
 | table writes per cycle | 0.5 | 0.5 | bench run `test=workload` |
 | result latency | at most 12 cycles, fixed | 10 cycles, no spread | every bench run |
-| setup WNS at SS, placed, `flu_pipe` | -50 ps or better at placement | +97 ps | `runs/flu_pipe_first_placement.rst` |
-| setup WNS at SS, placed, `flu_top` | -50 ps or better at placement | +2 ps | `runs/flu_top_first_placement.rst` |
-| partition utilization | 53% | 53.0% | `scripts/check_floorplan.py` |
-| channels between partitions | 12 um or less | 10 um | floorplan (`flow/floorplan.py`) |
-| die aspect | about 3:1 | 767.6 x 225.7 um (3.4:1) | floorplan |
-| SLVT share | at most 28% of cells | 0% at placement | `scripts/check_floorplan.py` |
-| cells, `flu_pipe` | 25,000 planned | 24,943 placed (19,358 synthesized) | flow run |
-| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 48,209 placed (36,294 synthesized) | flow run |
-| clock skew, insertion delay, `flu_pipe` alone | 100 ps, 600 ps (710 through the divider) | registers 75 ps, 340 ps at SS; 152 ps with the SRAM clock pins (open) | `runs/flu_pipe_clock_and_route.rst`, estimate |
-| clock skew and insertion flat across both levels | as above | not run yet | |
-| setup and hold at SS and FF, routed | met | not run yet | |
-| static IR drop | 0.8% partition, 2.2% top | estimate only (`doc/flow.rst`) | |
-| rule report (reserved tracks, trunk layers, padding) | zero faults | not run on a routed database yet | |
+| coverage, lines and branches | 90% | top 100% and 99.2%, partition 100% and 100% | `signoff run --only coverage` (CI) |
+| mutants caught | 85% (26 of 30), control 14 of 20 | top 28 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 | `signoff run --only mutants` |
+| setup WNS at SS, `flu_pipe`, routed | 0 or better | +15.0 ps | partition run 6 sign-off |
+| hold WNS at FF, `flu_pipe`, routed | 0 or better | -14.7 ps (`rst_n` to `block_rst_n`, open) | partition run 6 sign-off |
+| clock skew and port skew, `flu_pipe` | 100 ps; port registers within 50 ps | 50 ps; 32 ps | partition run 6 sign-off |
+| static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 1.12% VDD, 1.02% VSS (open) | partition run 6 sign-off |
+| DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 65 of 324 DRC windows) | partition run 6 sign-off |
+| rule report, `flu_pipe` | zero faults | 0 reserved-track shapes, 0 trunk wire off M5-M6, 0 padding faults | `scripts/rule_report.py` on run 6 |
+| scan chains, `flu_pipe` | shift through every chain | 4 chains of 825 and 826 flops pass | `scripts/scan_shift.py` on run 6 |
+| partition utilization | 53% | 53.8% | partition run 6 sign-off |
+| channels between partitions | 12 um or less | 10.0 um | `scripts/check_targets.py`, top after its tree |
+| die aspect | about 3:1 | 767.6 x 225.7 um (3.40:1) | `scripts/check_targets.py` |
+| SLVT share | at most 28% of cells | 0.6% of the block | `scripts/check_targets.py` |
+| clock insertion, flat | 600 ps (710 ps through the divider) | 584 ps (693 ps), top before routing (estimate) | `scripts/clock_skew.py` |
+| clock skew, flat | 100 ps | 251 ps at SS, 166 ps at FF, top before routing (open) | `scripts/clock_skew.py` |
+| setup and hold, `flu_top` | met | -194 ps setup, -278 ps hold after the tree (open) | top run 5 |
+| static IR drop, `flu_top` | 2.2% | not run, no routed top | |
+| cells, `flu_pipe` | 25,000 planned | 22,004 placed (19,358 synthesized) | partition run 6 |
+| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 49,590 after the tree (36,294 synthesized, open) | top run 5 |
 
-What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the
-protocol model check (`make model`, `doc/model_check.rst`), the reference model (`model/`), the full RTL, the
-testbench, the constraints, and placement of both levels. `signoff run --only lock,design,bench` is run in CI at both
-levels, and `signoff run --early` passes at both levels.
+What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`),
+the protocol model check (`make model`), the reference model (`model/`), the full RTL, the testbench with coverage
+and mutants above their bars at both levels, the constraints, the partition's route to GDS with its views for the
+top, and the project's own checks (scan shift, four-state simulation, block targets, rule report, flat timing and
+flat skew), each seen to fail on a bad input.
 
-What is open is listed in `signoff/pending`, with the reasons. In short: routing, GDS and the full sign-off of both
-levels; coverage; the `rst_n` budget of the partition, which cannot meet setup and hold at once after the clock tree;
-the SRAM clock pins, which sit up to 62 um from their tree leaf; the top is larger than planned (its write history and filter hold 16 full
-keys each, and its activity map is 2,048 flops); the exception queue sits beside pipe 3's channel rather than in its own
-column east of pipe 3.
+What is open is listed in `signoff/pending` with its figure: the top's route and everything that reads it, the
+partition's reset-path hold and IR drop, the flat clock skew, the top's size, and the exception queue's column. The
+ECO stage (`flow/eco.tcl`) crashed in detailed route on its first trial and is not part of the final stage. `make
+signoff` was started from a clean clone once; its record is in `runs/make_signoff.rst`.
 
 ## Tools
 
@@ -63,8 +73,12 @@ Debian package `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs the Python packages and runs `make ci` |
-| `make ci` | model tests, `signoff run --only lock,design,bench` at both levels (mutants at the top), the partition's flow through placement with its checks, `signoff run --early` at both levels |
+| `make ci` | model tests, `signoff run --only lock,design,bench,coverage` at both levels (mutants at the top), the partition's flow through placement with its checks, `signoff run --early` at both levels |
 | `make place-pipe`, `make place-top` | synthesis, floorplan and placement of each level (the top needs the partition's views, `make abstract-pipe`) |
+| `make final-pipe`, `make abstract-pipe` | the partition routed to GDS, and its LEF and one Liberty view per corner for the top |
+| `make cts-top`, `make grt-top`, `make final-top` | the top's clock tree, global route and final stage |
+| `make -j 2 signoff` | every level rebuilt to GDS, `signoff run --record` on each, and the project's own checks (hours, outside CI) |
+| `make scan-shift`, `four-state`, `check-targets`, `rule-report`, `flat-timing`, `clock-skew` | the project's own checks on the final layouts, each with a `-bad` twin that must fail |
 | `make model` | Murphi model check of the table-update protocol, about 20 minutes, outside CI |
 | `signoff run signoff/flu_top.toml` | the sign-off of a level, once it is routed |
 
