@@ -25,10 +25,18 @@ that stage and the ones after it.
      - derives the outline (``flow/floorplan.py``), then floorplan, scan swap, macros, pins and power grid
    * - ``make place-pipe``
      - global placement, scan stitching, repair and detailed placement
+   * - ``make cts-pipe``, ``grt-pipe``, ``route-pipe``, ``final-pipe``
+     - clock tree with the SRAM clock buffers (``flow/after_cts.tcl``), global and detailed route, and the final
+       stage with the GDS
    * - ``make abstract-pipe``
-     - writes ``flu_pipe.lef`` and ``flu_pipe_slow.lib``, ``flu_pipe_fast.lib`` from the placed partition
-   * - ``make synth-top``, ``floorplan-top``, ``place-top``
+     - writes ``flu_pipe.lef`` and ``flu_pipe_slow.lib``, ``flu_pipe_fast.lib``, ``flu_pipe_typical.lib`` from the
+       routed partition and its extracted parasitics, one corner per session (``ABSTRACT_STAGE=3_place`` writes
+       them from the placed partition, as CI does)
+   * - ``make synth-top`` to ``final-top``
      - the same stages for ``flu_top``, on the partition's abstract
+   * - ``make eco-pipe``, ``eco-top``
+     - a repair round on the routed layout's extracted parasitics (``flow/eco.tcl``), not yet part of the final
+       stage because its first trial crashed in detailed route
    * - ``make ci-pipe``
      - runs ``flu_pipe`` through global placement and the placement checks (below)
    * - ``make check-floorplan``
@@ -287,7 +295,7 @@ and vias itself.
      - rails on every row, 0.018 um
      - the same, in the top's rows
    * - M5
-     - 0.12 um pairs every 10.8 um, and every 2.7 um over the SRAMs
+     - 0.12 um pairs every 5.4 um, and every 2.7 um over the SRAMs
      - 0.12 um pairs every 10.8 um, and every 2.4 um over the SRAM and register files
    * - M6
      - line pairs every 5.376 um (21 periods), drawn by script, which are the supply pins
@@ -331,8 +339,18 @@ At the top, 274 mW for the block (0.39 A over 0.173 mm2, 2.25 uA/um2) is fed at 
 M8 and M9 mesh has a sheet resistance of about 1.6 ohm per square for each rail (0.4 ohm per square at 1.6 um in 6.4
 um), which gives about 2.3 mV between bumps with pad-sized feeds. The M7 pairs carry up to 33 uA/um over 6.4 um
 between M8 straps (1.05 mV), and the four V6 cuts at each crossing with a partition pin pair about 0.36 mV. The top's
-share is then about 4 mV against 15.4 mV. Both figures are estimates until the bumps are placed and sign-off measures
-the drop.
+share is then about 4 mV against 15.4 mV.
+
+Sign-off measured more in the partition than the estimate above. With M5 pairs every 10.8 um (partition run 4) the
+drop reached 1.37% on VSS in the logic rows, because the 0.018 um rails carry more of the current than the estimate
+allowed. With pairs every 5.4 um (run 6) the logic rows fell below 1%, and the worst spots are now the clock buffers
+beside the SRAM row, at 1.12% on VDD and 1.02% on VSS against the 0.8% share. The partition's drop stays open.
+
+The top's sign-off is fed only at bump sites, which ``scripts/bumps.py`` writes into ``signoff/flu_top.bumps.toml``
+from the top's floorplan database (``make bumps``; ``make bumps-current`` checks that the committed file is up to
+date). VDD bumps stand every 50 um in both directions from (25, 25) um and VSS bumps are shifted by 25 um in both
+directions, 60 for each rail. Each bump is a 16 um pad, fed at points every 2 um along the M9 straps of its net under
+the pad. The top has not been routed, so its drop has not been measured.
 
 Checks
 ------
