@@ -250,3 +250,22 @@ The exception queue was not fenced into its column. With the channels blocked, t
 
 Not checked: the trunk-layer and reserved-track rule report, sign-off timing with extracted parasitics, IR drop,
 DRC and LVS, since no routed database exists.
+
+Sign-off of the unrouted top
+----------------------------
+
+A full ``signoff run signoff/flu_top.toml --record`` was made on the unrouted top (commit a80a223, four threads,
+13 minutes), so that every check has a first figure. The checks that read sources passed, and every check that
+reads the final database stopped, because none exists::
+
+    PASS  bench        13 of 13 items passed, 295 s
+    PASS  coverage     3 of 3 items passed, 300 s
+    PASS  mutants      2 of 2 items passed, 754 s
+            note: survivor 4 (all): rtl/flu_write_history.sv:54: 'slot & record_write' stuck at 1 ...
+            note: survivor 17 (all): rtl/flu_regfile_128x64.sv:13: ... inverted at pin rclk of u_aging.u_stamp0.u_ram
+    ERROR slack        0 of 1 items passed, 0 s
+            error run: files.odb: there is no file build/flow/results/asap7/flu_top/base/6_final.odb
+    SIGNOFF FAIL flu_top (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings, ...
+
+Lock, size (36,497 synthesized cells), design, bench, coverage, mutants (28 of 30, control 20 of 20) and goals
+passed. Gate simulation passed on the synthesized netlist and stopped on the final one.

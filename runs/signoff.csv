@@ -14,3 +14,8 @@ flu_pipe,setup_slack_ns,0.015042
 flu_pipe,synth_cells,19358
 flu_pipe,timed_endpoints,19781
 flu_pipe,wire_length_um,288256
+flu_top,bench_latency_cycles,10
+flu_top,bench_lookups_per_cycle,2
+flu_top,bench_writes_per_cycle,0.5
+flu_top,latency_spread_cycles,0
+flu_top,synth_cells,36497
