@@ -220,10 +220,12 @@ Top floorplan
 -------------
 
 The four partitions sit in a row, ``u_pipe0`` in the west, with 10 um channels between them and a 5.94 um strip along
-the south edge for the port buffers. A 48 um strip along the north edge holds the top's logic. Its macros sit near the
+the south edge for the port buffers. A 72 um strip along the north edge holds the top's logic. The strip was 48 um
+until the top's global route showed that its east-west buses need more horizontal tracks than that height gives
+(``runs/flu_top_clock_and_route.rst``). Its macros sit near the
 centre: the default-action SRAM (``fakeram7_256x32``) 70 um west of it in ``MY``, and the two stamp register files
 (``fakeregfile_128x64``) 60 um east of it in ``R0``, so that all pins face the update arbiter between them. A 10 um
-column east of pipe 3 takes the exception queue. With the first partition this gives a die of 767.6 by 225.7 um.
+column east of pipe 3 takes the exception queue. With the first partition this gives a die of 767.6 by 249.75 um.
 
 The south edge carries, for each pipe 0 to 3, the request and result ports at the partition pins' positions, and then
 ``exq_valid``, ``exq_ready`` and ``exq_data`` LSB first from the end of pipe 3's pins to the east corner (910 pins).

@@ -217,8 +217,9 @@ The outlines below are final from RTL freeze on.
        um2 of expected placed cells (the synthesized area with the scan swap, times 1.06) and 12,640 um2 of macros
        over 29,868 um2 of core. A margin of 1.08 um surrounds the core.
    * - ``flu_top``
-     - 767.556 x 225.720
+     - 767.556 x 249.750
      - The width is the row of four partitions with three 10 um channels, a 10 um channel and a 10 um column east of
        pipe 3 for the exception queue, and 2.16 um margins. The height is the partition, a 6 um south strip for the
-       port buffers and a 48 um north strip for the top's logic. The aspect is 3.40 to 1, which the row of four
-       nearly square partitions sets; the strips bring it from the 4.2 to 1 of the row alone to about 3 to 1.
+       port buffers and a 72 um north strip for the top's logic. The strip's height is set by its east-west wiring,
+       not by its cells: at 48 um the top's global route overflowed on M2, M4 and M6 by 11,202 tracks, and at 72 um
+       by none. The aspect is 3.07 to 1, which the row of four nearly square partitions and the strips give.

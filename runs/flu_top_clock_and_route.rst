@@ -269,3 +269,23 @@ reads the final database stopped, because none exists::
 
 Lock, size (36,497 synthesized cells), design, bench, coverage, mutants (28 of 30, control 20 of 20) and goals
 passed. Gate simulation passed on the synthesized netlist and stopped on the final one.
+
+Congestion probes
+-----------------
+
+To find what the north strip needs, the placed top was routed globally without its clock tree (ten extra
+iterations, congestion allowed, four threads) in three variants. The overflow lies on the horizontal layers M2, M4
+and M6, while M7, the only layer the top has over the partitions, carries 0.4% of its capacity, because it runs
+north to south::
+
+    variant                          M2      M4      M6    total overflow
+    strip 48 um, density 0.55      2,474   7,008   1,517   11,202
+    strip 48 um, density 0.30      5,620   9,452   1,697   17,055
+
+    strip 72 um, density 0.55          0       0       0        0
+
+Spreading the top's cells along the strip made the east-west wiring longer and the overflow worse, so the strip
+lacked horizontal tracks rather than room for cells. With the strip raised to 72 um (``NORTH_STRIP`` in
+``flow/floorplan.py``, die 767.6 by 249.75 um) the same probe has no overflow on any layer, at 11.9% of the routing
+resources. The floorplan now uses 72 um. The top has not yet been built through its clock tree and route on that
+floorplan, and the taller strip has not been through the design review that architecture changes get.

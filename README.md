@@ -12,7 +12,7 @@ implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pi
 
 The picture is the top after its clock tree (top run 5, `build/flow/results/asap7/flu_top/base/4_cts.odb`), drawn by
 `scripts/draw_layout.py`; the top is not routed yet. Macros and partitions are blue, standard cells red by density.
-The top's cells fill only the middle 340 um of the 767 um north strip, which is where its global route overflows.
+The top's cells fill the middle 340 um of the 48 um north strip, which is where its global route overflows.
 `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 
 ## Status
@@ -21,8 +21,8 @@ The design is **not signed off**, and the RTL is not frozen yet. The partition `
 full `signoff run` passes 25 checks and fails two (hold on one reset path, and IR drop). The top `flu_top` has its
 clock tree as planned, but its global route does not converge in the middle of the north strip, where the
 partitions' miss and hit buses meet the update path, so the top has no routed database, GDS or full sign-off yet.
-That needs a floorplan change (a taller strip, or less wiring density over the update path) before any RTL change
-is judged. Partition figures come from partition run 6 (`runs/flu_pipe_route_and_signoff.rst`), built with the
+The strip lacks horizontal tracks: a global-route probe of the placed top has no overflow with the strip raised from
+48 to 72 um, and the floorplan now uses 72 um, but the top has not been rebuilt on it yet. Partition figures come from partition run 6 (`runs/flu_pipe_route_and_signoff.rst`), built with the
 scripts of commit cc6ed3d; top figures from top run 5 (`runs/flu_top_clock_and_route.rst`); bench figures from
 `signoff run` at the commit that holds this README. SRAM timing rests on typical-only views, so it is an estimate.
 
@@ -42,7 +42,7 @@ scripts of commit cc6ed3d; top figures from top run 5 (`runs/flu_top_clock_and_r
 | scan chains, `flu_pipe` | shift through every chain | 4 chains of 825 and 826 flops pass | `scripts/scan_shift.py` on run 6 |
 | partition utilization | 53% | 53.8% | partition run 6 sign-off |
 | channels between partitions | 12 um or less | 10.0 um | `scripts/check_targets.py`, top after its tree |
-| die aspect | about 3:1 | 767.6 x 225.7 um (3.40:1) | `scripts/check_targets.py` |
+| die aspect | about 3:1 | 767.6 x 225.7 um (3.40:1) as built; 767.6 x 249.75 um (3.07:1) in the committed floorplan | `scripts/check_targets.py`; `flow/floorplan.py` |
 | SLVT share | at most 28% of cells | 0.6% of the block | `scripts/check_targets.py` |
 | clock insertion, flat | 600 ps (710 ps through the divider) | 584 ps (693 ps), top before routing (estimate) | `scripts/clock_skew.py` |
 | clock skew, flat | 100 ps | 251 ps at SS, 166 ps at FF, top before routing (open) | `scripts/clock_skew.py` |
