@@ -150,6 +150,16 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - not run
      - 49,590 cells
      - ``flu_top_clock_and_route.rst``
+   * - make signoff, clean clone
+     - both
+     - partition signed off (same figures as run 6); top stopped in global route
+     - +15.0 (partition)
+     - 0
+     - -14.7 (partition)
+     - top overflowing (48 um strip)
+     - 0 (partition)
+     - as run 6
+     - ``make_signoff.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 6 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
