@@ -37,7 +37,16 @@ if {$mode eq "func"} {
 # crashes on a clock created on the divider's own output. In shift the mux passes clk itself.
 set cfg_mux [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_cfg_clock_mux*]
 set cfg_clock_pin [get_pins -of_objects $cfg_mux -filter "direction == output"]
-if {$shift} {
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    # With both corners in one session, OpenSTA gives a generated clock the earliest source latency of all corners
+    # as its early latency and the latest as its late one: 217 and 411 ps at the mux for both corners, against 217 ps
+    # fast and 411 ps slow one corner at a time. The flow, which loads both corners, defines the clock on the gate
+    # that drives the mux's divided input once the tree is built, so that only the divider's clock-to-output and
+    # that gate are mixed.
+    set cfg_divided_net [get_nets -of_objects [get_pins [get_full_name $cfg_mux]/B1]]
+    create_generated_clock -name clk_cfg -source [get_ports clk] -divide_by 2 \
+        [get_pins -of_objects $cfg_divided_net -filter "direction == output"]
+} elseif {$shift} {
     create_generated_clock -name clk_cfg -source [get_ports clk] -divide_by 1 $cfg_clock_pin
 } else {
     create_generated_clock -name clk_cfg -source [get_ports clk] -divide_by 2 $cfg_clock_pin

@@ -153,10 +153,33 @@ proc link_chain {insts source} {
 }
 
 # Gather the scan flops
+# Flops named by FLU_SCAN_EXCLUDE stay out of the chains, with SI on their D net so that shift leaves them as they
+# are in capture.
+set exclude [expr {[info exists ::env(FLU_SCAN_EXCLUDE)] ? $::env(FLU_SCAN_EXCLUDE) : {}}]
+set matched {}
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list {*}[$inst getLocation] $inst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set pattern ""
+    foreach candidate $exclude {
+        if {[string match $candidate $name]} {
+            set pattern $candidate
+        }
+    }
+    if {$pattern ne ""} {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect [[$inst findITerm D] getNet]
+        dict incr matched $pattern
+        puts "scan: $name left out of the chains"
+        continue
+    }
+    lappend flops [list {*}[$inst getLocation] $inst]
+}
+foreach pattern $exclude {
+    if {![dict exists $matched $pattern]} {
+        error "scan: no flop matches $pattern in FLU_SCAN_EXCLUDE"
     }
 }
 if {[llength $flops] < $chain_count} {

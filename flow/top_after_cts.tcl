@@ -114,6 +114,11 @@ dict for {group head} $groups {
     dict set prefix $group clock_delay[incr index]
 }
 set stage_delay 15.0
+
+# Clock the exception queue's output register late
+# exq_ready reaches it 550 ps after the mean clock, and its fanout to 114 flops missed setup by 44 ps after run 9's
+# tree. Its tap aims 40 ps behind the others, well inside the skew limit, and its own outputs have 300 ps to spare.
+set offsets [dict create clock_registers_channel4 40.0]
 set measured {}
 set stage_delay_of {}
 for {set round 0} {$round < 5} {incr round} {
@@ -136,7 +141,8 @@ for {set round 0} {$round < 5} {incr round} {
         }
         dict set measured $group [list $now [dict get $stages $group]]
         set delay [expr {[dict exists $stage_delay_of $group] ? [dict get $stage_delay_of $group] : $stage_delay}]
-        set count [expr {round(([dict get $target slow] - $now) / $delay)}]
+        set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
+        set count [expr {round(([dict get $target slow] + $offset - $now) / $delay)}]
         if {$round == 0 && $count > 1} {
             set count 1
         }
@@ -185,11 +191,15 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold at both corners
-# Hold repair is held to 6% of the cells and its stop is caught. Unbounded, it reached the flow's buffer limit
-# (RSZ-0060) with 9,982 buffers on 3,121 endpoints and failed the stage.
+# Repair slew, setup and hold at both corners
+# Slew comes first, because the tree's stage does not repair it. After run 8's tree, rst_n reached pipe 0 through a
+# BUFx3 on 43 fF with 398 ps of slew.
+# Hold repair is held to 10% of the cells and its stop is caught. Unbounded, it reached the flow's buffer limit
+# (RSZ-0060) with 9,982 buffers on 3,121 endpoints and failed the stage, while the configuration clock's latency
+# was still mixed across the corners. At 6% it stopped with scan-in hold misses of up to 56 ps left.
+repair_design
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 6} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
     puts "hold repair: stopped at the buffer limit, $message"
 }
 

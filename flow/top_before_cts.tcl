@@ -149,7 +149,8 @@ puts [format "clock: root at %.2f %.2f um, trunk at y = %.2f um, branches at x =
 # taps start earliest. The registers' taps hang on a buffer of their own beside each branch buffer, so that they do
 # not load the partitions' trunk. Each tap sits where the tree builder puts its root, at the centre of its loads,
 # and is fed by its own repeated trunk. Loads in the channels between partitions get taps of their own, so that no tap falls
-# inside a partition.
+# inside a partition. The gates get one tap for each column like the registers: with one tap for all gates, the tree
+# builder cloned it for the exception queue's gates 300 um away, and the clone's gates were never balanced.
 set ::top_clock_taps {}
 set pipe_width [lindex $::floorplan(pipe_size) 0]
 set channels [list [expr {($core_x0 + [lindex $::floorplan(pipe_x) 0]) / 2}]]
@@ -166,10 +167,8 @@ foreach kind {gates registers} {
         if {$y < $pin_y} {
             set distances [lmap channel $channels {expr {abs($channel - $x)}}]
             set name clock_${kind}_channel[lsearch -real $distances [tcl::mathfunc::min {*}$distances]]
-        } elseif {$kind eq "gates"} {
-            set name clock_gates
         } else {
-            set name clock_registers[expr {$x < $west_x ? 0 : ($x < $centre_x ? 1 : ($x < $east_x ? 2 : 3))}]
+            set name clock_${kind}[expr {$x < $west_x ? 0 : ($x < $centre_x ? 1 : ($x < $east_x ? 2 : 3))}]
         }
         dict lappend tap_loads $name $iterm
     }
@@ -200,8 +199,32 @@ foreach iterm $divider {
 set net [clock_buffer clock_divider $trunk_master [expr {$root_x + 2}] $root_y $clock_net]
 move_loads $divider $net
 
-# Give the configuration clock a tap after the mux
+# Drive the divided clock strongly
+# The divider's x1 flop and the x1 inverter after it gave the configuration clock 383 ps from the divider's clock pin
+# to the mux at the slow corner and 201 ps at the fast one. The flow loads both corners, and its timer then mixes
+# the two into the generated clock's source latency, so the shorter this stretch, the smaller the error.
 set mux [$block findInst u_cfg_clock_mux.u_mux]
+set divided_driver ""
+foreach iterm [[[$mux findITerm B1] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set divided_driver [$iterm getInst]
+    }
+}
+foreach iterm $divider {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+    }
+}
+if {$divided_driver ne "" && [string match INV* [[$divided_driver getMaster] getName]]} {
+    $divided_driver swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+    $divided_driver setLocation [expr {round(($root_x + 6) * $dbu)}] [expr {round(($root_y - 1) * $dbu)}]
+    $divided_driver setPlacementStatus PLACED
+} else {
+    error "clock: the mux's divided input is not driven by an inverter"
+}
+
+# Give the configuration clock a tap after the mux
 set cfg_net [[$mux findITerm Y] getNet]
 set cfg_loads {}
 foreach iterm [$cfg_net getITerms] {
@@ -217,7 +240,9 @@ puts [format "clock: tap clock_config at %.2f %.2f um drives %d loads" $x $y [ll
 
 # Build the tree below the taps and every clock gate
 # The flow reads CTS_ARGS after this hook, so the net list is handed over there. Without the list the tree builder
-# would buffer the trunk again, and a gate's net that is left out gets no tree.
+# would buffer the trunk again, and a gate's net that is left out gets no tree. The trees get no wide-spacing rule:
+# in run 8 the root nets of the update path's 40 gates, all in one 150 um stretch of the north strip, carried most
+# of the global route's overflow, and the router dropped the rule net by net without converging.
 set tree_nets {}
 set pending $::top_clock_taps
 while {[llength $pending]} {
@@ -229,6 +254,6 @@ while {[llength $pending]} {
         lappend pending [[[[$iterm getInst] findITerm GCLK] getNet] getName]
     }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $tree_nets " "]]
 puts "clock: tree built on [llength $tree_nets] nets"
 global_connect

@@ -28,10 +28,13 @@ export MAX_ROUTING_LAYER = M7
 export FLU_CLOCK_LAYERS = M6-M7
 export FLU_RESERVED_LAYER = M7
 export FLU_SCAN_CHAINS = 16
+# The divider is clocked at the root, some 500 ps ahead of the registers around it, so it stays out of the chains.
+# In them it missed hold by 231 ps at the next flop and loaded the configuration clock's source.
+export FLU_SCAN_EXCLUDE = u_cfg_clock_div.clk_divided*
 export PLACE_DENSITY = 0.55
 
 # Placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLU_ROOT)/flow/top_channels.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLU_ROOT)/flow/top_before_place.tcl
 # The placer's congestion estimate counts the partitions' blocked layers, which no cell inflation can relieve, so it
 # inflated the top's cells by two thirds over twenty rounds. Congestion is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
