@@ -84,5 +84,11 @@ if {$shift} {
     set_input_delay {*}$outside -max $half $test_in
     set_output_delay {*}$outside -max $half $test_out
 }
-set_input_delay {*}$outside -min 0 [concat $request_in $north_in $reset_in $test_in]
+set_input_delay {*}$outside -min 0 [concat $request_in $north_in $test_in]
+
+# Block reset, at least 40 ps after the mean
+# The top's rst_n reaches every partition through its port buffer and at least 170 um of wire, 107 ps or more at
+# the fast corner after run 8's tree. With a minimum of 0, the 200 ps window left by the 800 ps budget held too
+# little room for hold delay at the fast corner next to its cost at the slow one.
+set_input_delay {*}$outside -min 40 $reset_in
 set_output_delay {*}$outside -min 0 [concat $request_out $result_out $north_out $test_out]

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each row gives
 the failing case that a reviewer showed, its severity, what was changed, and the test, proof or run that covers it. Rows 1
-to 15 come from the first review and rows 16 to 21 from the second. Bench runs are runs of ``tb/flu_tb.sv`` (``+test=``
+to 15 come from the first review and rows 16 to 21 from the second. Rows 22 to 27 come from the review of the taller
+north strip at the top (48 um raised to 72 um after the top's global route overflowed), made by a reviewer who had the
+requirements, the plan and the change. Bench runs are runs of ``tb/flu_tb.sv`` (``+test=``
 name), models are in ``formal/`` and flow runs are recorded in ``runs/``.
 
 .. list-table::
@@ -133,3 +135,39 @@ name), models are in ``formal/`` and flow runs are recorded in ``runs/``.
      - moderate
      - Either reset also resets the master's interface, and a transaction in progress is lost on both sides.
      - bench ``resets`` (the bench's master restarts with either reset)
+   * - 22
+     - The 72 um strip is shown to route only by a probe without the clock tree, and the first build after the tree
+       overflowed on the root nets of the update path's gated clocks, so the height is not proven.
+     - serious
+     - The gates got one tap for each column, and the trees below them no wide-spacing rule.
+     - top run 9 (``runs/flu_top_clock_and_route.rst``)
+   * - 23
+     - ``rst_n`` to the partitions grows by 24 um on a path that missed setup, and the 800 ps partition budget was
+       derived from 293 um without the vertical leg.
+     - serious
+     - The top repairs slew after the tree, so the feed-through is buffered again. The budget stays; its derivation now
+       counts the full Manhattan length. The partition's minimum for ``rst_n`` is 40 ps, which the top exceeds by
+       more than 60 ps at the fast corner.
+     - top run 9 and flat timing (``runs/``)
+   * - 24
+     - The top's tallest macros stand across the strip where the buses cross it, and the height is not derived from
+       them; a 56 or 60 um strip, or the macros moved out of the bus path, may be enough.
+     - minor
+     - Not changed in this pass. The height stays at 72 um and its derivation in the plan names the probes as probes.
+     - open
+   * - 25
+     - The partitions' clock segments gain a repeater, leaving about 7 ps of insertion margin through the divider.
+     - minor
+     - The divider's flop and the inverter after it are upsized, and the divider left the scan chains.
+     - ``make clock-skew`` on the routed top (``runs/``)
+   * - 26
+     - One rail's bumps stop 50 um short of the north edge, where the clock root sits.
+     - minor
+     - The bump grid of both rails is centred on the die (``scripts/bumps.py``).
+     - ``signoff`` check ``ir`` on the routed top
+   * - 27
+     - The documents state the probe as a route result, and the budgets for ``upd_*`` and the reports still count the
+       old lengths.
+     - minor
+     - ``doc/plan.rst`` and ``doc/flow.rst`` updated.
+     - none needed

@@ -108,18 +108,20 @@ the floorplan.
    * - ``rst_n``
      - 800
      -
-     - the top's own budget of 500 at its ``rst_n`` port, and up to 293 um of buffered wire from the north-edge centre
-       to the middle pin of the farthest partition (about 300). The partition samples the pin in one register, which
-       the flow places in the way channel nearest the pin.
+     - the top's own budget of 500 at its ``rst_n`` port, and up to 365 um of buffered wire from the pin west of the
+       north-edge centre, 293 um across and 72 um down, to the middle pin of the farthest partition (about 300). The
+       partition samples the pin in one register, which the flow places in the way channel nearest the pin. Its
+       minimum is 40 ps: the nearest partition pin lies at least 170 um from the top's pin, behind the port buffer,
+       which gave 107 ps or more at the fast corner after top run 8's tree.
    * - ``upd_*`` inputs
      - 500
      -
-     - top register (clock to output about 60) and up to 380 um of buffered wire to the farthest partition (about 45
-       per 100 um, 170 in all), fanout to four partitions (30), with 240 left as the top's margin
+     - top register (clock to output about 60) and up to 400 um of buffered wire to the farthest partition (about 45
+       per 100 um, 180 in all), fanout to four partitions (30), with 230 left as the top's margin
    * - ``upd_rvalid``, ``upd_rdata``, ``upd_rerr``, ``miss_*``, ``hit_*``, ``err_*``
      -
      - 550
-     - 380 um back to the top's registers (170) and their setup (30), with the rest for the top's own logic. The
+     - 400 um back to the top's registers (180) and their setup (30), with the rest for the top's own logic. The
        partition keeps 420 for a register and 130 um of wire to its north edge.
    * - ``scan_*``, ``test_mode``
      - 500
@@ -337,7 +339,7 @@ estimate below takes 54 mW of SRAMs and about 20 mW of logic per partition (106 
      - 1.45
      - 1.38
 
-At the top, 274 mW for the block (0.39 A over 0.173 mm2, 2.25 uA/um2) is fed at bumps every 50 um on each rail. The
+At the top, 274 mW for the block (0.39 A over 0.192 mm2, 2.03 uA/um2) is fed at bumps every 50 um on each rail. The
 M8 and M9 mesh has a sheet resistance of about 1.6 ohm per square for each rail (0.4 ohm per square at 1.6 um in 6.4
 um), which gives about 2.3 mV between bumps with pad-sized feeds. The M7 pairs carry up to 33 uA/um over 6.4 um
 between M8 straps (1.05 mV), and the four V6 cuts at each crossing with a partition pin pair about 0.36 mV. The top's
@@ -350,8 +352,9 @@ beside the SRAM row, at 1.12% on VDD and 1.02% on VSS against the 0.8% share. Th
 
 The top's sign-off is fed only at bump sites, which ``scripts/bumps.py`` writes into ``signoff/flu_top.bumps.toml``
 from the top's floorplan database (``make bumps``; ``make bumps-current`` checks that the committed file is up to
-date). VDD bumps stand every 50 um in both directions from (25, 25) um and VSS bumps are shifted by 25 um in both
-directions, 60 for each rail. Each bump is a 16 um pad, fed at points every 2 um along the M9 straps of its net under
+date). VDD bumps stand every 50 um in both directions and VSS bumps are shifted by 25 um in both directions. The
+grid of both rails is centred on the die, so that no rail stops more than 37 um short of an edge: 80 VDD bumps and 75
+VSS bumps. Each bump is a 16 um pad, fed at points every 2 um along the M9 straps of its net under
 the pad. The top has not been routed, so its drop has not been measured.
 
 Checks

@@ -221,5 +221,7 @@ The outlines below are final from RTL freeze on.
      - The width is the row of four partitions with three 10 um channels, a 10 um channel and a 10 um column east of
        pipe 3 for the exception queue, and 2.16 um margins. The height is the partition, a 6 um south strip for the
        port buffers and a 72 um north strip for the top's logic. The strip's height is set by its east-west wiring,
-       not by its cells: at 48 um the top's global route overflowed on M2, M4 and M6 by 11,202 tracks, and at 72 um
-       by none. The aspect is 3.07 to 1, which the row of four nearly square partitions and the strips give.
+       not by its cells. The top's macros stand in the strip where the partitions' buses cross it to the update path,
+       and at 48 um only about 3 um of M2 and M4 was left beneath the default-action SRAM. In global-route probes of
+       the placed top without its clock tree, a 48 um strip overflowed on M2, M4 and M6 by 11,202 tracks and a 72 um
+       strip by none. The aspect is 3.07 to 1, which the row of four nearly square partitions and the strips give.

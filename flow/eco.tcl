@@ -33,36 +33,103 @@ proc net_footprint {net} {
 }
 set block [ord::get_db_block]
 set before [dict create]
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set before [$net getName] [net_footprint $net]
 }
 
 # Repair on the routed parasitics, with the level's routing layers and adjustments
+# Slew and capacitance are left alone: sign-off found none over, and a buffer on an output port's net broke that
+# net's connectivity in detailed routing on the first trial.
+# Every cell that stands before the repair is locked while the new ones are legalized, so that only new and resized
+# cells move and the routed wires of all other nets stay valid.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Delay the endpoints that the hold repair left
+# The repair gave up on the partition's reset register (RSZ-0064) and spent its buffers elsewhere. A chain of small
+# buffers ahead of the pin mends such an endpoint, one stage at a time while its setup slack allows.
+set delay_cell [get_lib_cells */BUFx2_ASAP7_75t_L]
+set added 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set pin [get_property $path_end endpoint]
+    set name [get_full_name $pin]
+    for {set stage 0} {$stage < 6} {incr stage} {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 50} break
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] \
+            [expr {double($y) / $dbu}]] -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        incr added
+    }
+    puts [format "eco: %s hold %.1f ps setup %.1f ps" $name [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+puts "eco: $added delay stages added ahead of hold endpoints"
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]} {
+        set old [dict get $before_cells [$inst getName]]
+        if {$old eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 source $::env(FLU_ROOT)/flow/before_legalize.tcl
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] others"
 
-# Reroute every net whose pins were added, removed or moved
+# Route again from the guides
+# The nets whose pins were added, removed or moved get new guides. Detailed routing with the other nets' old wires
+# in place started with 381,076 violations on the first trial, so every signal wire is destroyed and all nets are
+# routed again on their guides, with the arguments of the flow's route stage.
 set touched 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_footprint $net]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_footprint $net]} {
+        incr touched
+    }
+}
+puts "eco: $touched nets with new or moved pins"
+global_route -end_incremental
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr touched
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend route_args $flag $::env($variable)
+    }
+}
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)

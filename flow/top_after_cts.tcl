@@ -115,10 +115,6 @@ dict for {group head} $groups {
 }
 set stage_delay 15.0
 
-# Clock the exception queue's output register late
-# exq_ready reaches it 550 ps after the mean clock, and its fanout to 114 flops missed setup by 44 ps after run 9's
-# tree. Its tap aims 40 ps behind the others, well inside the skew limit, and its own outputs have 300 ps to spare.
-set offsets [dict create clock_registers_channel4 40.0]
 set measured {}
 set stage_delay_of {}
 for {set round 0} {$round < 5} {incr round} {
@@ -141,8 +137,7 @@ for {set round 0} {$round < 5} {incr round} {
         }
         dict set measured $group [list $now [dict get $stages $group]]
         set delay [expr {[dict exists $stage_delay_of $group] ? [dict get $stage_delay_of $group] : $stage_delay}]
-        set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
-        set count [expr {round(([dict get $target slow] + $offset - $now) / $delay)}]
+        set count [expr {round(([dict get $target slow] - $now) / $delay)}]
         if {$round == 0 && $count > 1} {
             set count 1
         }

@@ -39,12 +39,19 @@ def straps(name):
     return found
 
 
+# Centre the combined grid of both rails on the die
+# With the grid started at one corner, the last VSS row of the 249.75 um die stopped 50 um short of the north edge.
+def margin(length):
+    steps = int((length - PAD_SIZE) // RAIL_OFFSET)
+    return (length - steps * RAIL_OFFSET) / 2
+
+
 # Place each rail's bumps on a square grid, the ground grid shifted by half a pitch in both directions
 def bump_centres(shift):
     centres = []
-    y = RAIL_OFFSET + shift
+    y = margin(die_height) + shift
     while y + PAD_SIZE / 2 <= die_height:
-        x = RAIL_OFFSET + shift
+        x = margin(die_width) + shift
         while x + PAD_SIZE / 2 <= die_width:
             centres.append((x, y))
             x += BUMP_PITCH

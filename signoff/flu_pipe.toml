@@ -68,7 +68,12 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.04, 0.8]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.04, 5.0]
 
 [[timing.port]]
 name = ["*"]
