@@ -154,8 +154,10 @@ SIM_PIPE_NETLIST ?= $(PIPE_RESULTS)/6_final.v
 SIM_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 .PHONY: scan-shift scan-shift-bad four-state four-state-rtl four-state-bad
+SCAN_EXCLUDE_TOP := $(shell sed -n 's/^export FLU_SCAN_EXCLUDE = //p' flow/flu_top/config.mk)
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --pipe $(SIM_PIPE_NETLIST) --top $(SIM_TOP_NETLIST) --out $(SIM_BUILD)/scan
+	$(PYTHON) scripts/scan_shift.py --pipe $(SIM_PIPE_NETLIST) --top $(SIM_TOP_NETLIST) --out $(SIM_BUILD)/scan \
+	    $(foreach pattern,$(SCAN_EXCLUDE_TOP),--top-excluded '$(pattern)')
 
 scan-shift-bad:
 	$(PYTHON) tests/cases/break_netlist.py cut-scan $(SIM_PIPE_NETLIST) $(SIM_BUILD)/scan_bad/flu_pipe_cut.v --chain 1

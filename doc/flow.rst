@@ -348,14 +348,16 @@ share is then about 4 mV against 15.4 mV.
 Sign-off measured more in the partition than the estimate above. With M5 pairs every 10.8 um (partition run 4) the
 drop reached 1.37% on VSS in the logic rows, because the 0.018 um rails carry more of the current than the estimate
 allowed. With pairs every 5.4 um (run 6) the logic rows fell below 1%, and the worst spots are now the clock buffers
-beside the SRAM row, at 1.12% on VDD and 1.02% on VSS against the 0.8% share. The partition's drop stays open.
+beside the SRAM row, at 1.12% on VDD and 1.02% on VSS against the 0.8% share. Strap pairs at both ends of the
+channels between SRAMs (run 7) lowered VDD to 0.89% but raised VSS to 1.13% at another clock buffer and broke via
+spacing beside them, so they were taken out. The partition's drop stays open.
 
 The top's sign-off is fed only at bump sites, which ``scripts/bumps.py`` writes into ``signoff/flu_top.bumps.toml``
 from the top's floorplan database (``make bumps``; ``make bumps-current`` checks that the committed file is up to
 date). VDD bumps stand every 50 um in both directions and VSS bumps are shifted by 25 um in both directions. The
 grid of both rails is centred on the die, so that no rail stops more than 37 um short of an edge: 80 VDD bumps and 75
 VSS bumps. Each bump is a 16 um pad, fed at points every 2 um along the M9 straps of its net under
-the pad. The top has not been routed, so its drop has not been measured.
+the pad. The top is routed (run 9), but its drop has not been measured yet.
 
 Checks
 ------

@@ -150,3 +150,45 @@ chains (825 and 826 flops).
 An ECO round (``flow/eco.tcl``) was tried on run 5's database. Its hold repair added 55 buffers, and its detailed route
 then stopped with a segmentation fault after ``checkConnectivity break`` errors on nets that the repair had not
 touched, so the ECO is not part of the final stage yet and the hold miss stays open.
+
+Run 7
+-----
+
+Run 6's drop peaked at clock buffers in the 10.6 um channels between SRAMs, where the core grid's 5.4 um pitch leaves a
+single strap pair and the rail ends next to the SRAMs sit up to 4.9 um from it::
+
+    clkbuf_4_3__f_clk_regs  VDD  M1  108.3240  100.1700  0.692182     (channel 105.8 to 116.4 um, strap at 111.9 um)
+
+Run 7 added an M5 strap pair at both ends of the rails in each channel, with the via stacks that pdngen puts on its own
+straps, and gave ``rst_n`` a minimum input delay of 40 ps (the top delivers 107 ps or more at the fast corner). It was
+built from synthesis with six threads and signed off in full (``--record``). The reset path's hold miss is gone, and
+the drop on VDD fell, but the drop moved to another clock buffer on VSS, and three checks that run 6 passed failed::
+
+    FAIL  electrical   slew/func/SS: 2 pins over; worst input265/A 0.3824 ns (at most 0.32)
+    OPEN  slack        hold/func/FF: -0.009132 ns, command_data[77] to g_way[0].u_way.u_bank0.u_ram/wd_in[77]; 7 endpoints
+    FAIL  clocks       port_skew/func/SS/clk: 0.06196 ns (at most 0.05); 31 of 1064 port registers over
+    OPEN  ir           drop/VDD: 0.887 %, 6.21 mV at sram_clock_buffer_u_action_u_bank0_u_ram (124.632, 54.27)
+                       drop/VSS: 1.1331 %, 7.93 mV at clkbuf_4_4__f_clk_regs (139.86, 55.08)
+    FAIL  drc          rule/V2.S.1: 142 at (63.19, 125.82) ...; rule/V4.S.1-2-3: 71 at (63.37, 126.63) ...
+
+The DRC markers lie on the new straps in the channel at x = 63 um, where signal vias came within 27 nm of the added
+stacks. The straps are therefore taken out again. The slew and port skew misses come from a different placement of
+the port buffers and the tree. Run 6 stays the partition that the top reads, and run 8 rebuilds it from the
+committed scripts with the new reset budget and without the channel straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off
+     - run 6
+     - run 7
+   * - setup / hold WNS (ps)
+     - +15.0 / -14.7
+     - +8.8 / -9.1
+   * - drop VDD / VSS (%)
+     - 1.117 / 1.018
+     - 0.887 / 1.133
+   * - failed checks
+     - slack, ir
+     - electrical, clocks, drc, slack, ir

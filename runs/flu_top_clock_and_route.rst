@@ -289,3 +289,160 @@ lacked horizontal tracks rather than room for cells. With the strip raised to 72
 ``flow/floorplan.py``, die 767.6 by 249.75 um) the same probe has no overflow on any layer, at 11.9% of the routing
 resources. The floorplan now uses 72 um. The top has not yet been built through its clock tree and route on that
 floorplan, and the taller strip has not been through the design review that architecture changes get.
+
+Runs 7 to 10 on the 72 um strip
+-------------------------------
+
+Run 7 rebuilt the top from synthesis on the 72 um floorplan with the partition's run 6 views. Its tree balanced as
+before, but a session with the slow corner alone read a hold WNS of -336.6 ps, and the global route again ran all 30
+extra iterations and started over. Three causes showed in the reports.
+
+The configuration clock's latency was mixed across the corners. With both corners loaded, OpenSTA gave the generated
+clock the earliest source latency of all corners as its early latency and the latest as its late one, so the mux
+output read 320 ps at both corners, against 411 ps at the slow corner and 217 ps at the fast corner one corner at a
+time::
+
+    probe u_cfg_clock_mux.u_mux/Y clk_cfg {slow 4.109e-10}                  (slow corner alone)
+    probe u_cfg_clock_mux.u_mux/Y clk_cfg {fast 2.173e-10}                  (fast corner alone)
+    probe u_cfg_clock_mux.u_mux/Y clk_cfg {slow 3.203e-10 fast 3.203e-10}   (both)
+
+Hold repair therefore saw false misses of up to 190 ps on every path into ``clk_cfg`` and spent its 6% of buffers
+on them (3,074, stopped by RSZ-0060), while real misses stayed. The mode ``flow`` of ``constraints/flu_top.sdc`` now
+defines ``clk_cfg`` on the gate after the divider once the tree is built, and ``flow/top_before_cts.tcl`` upsizes
+the divider (``SDFHx4``) and that gate (``INVx4``), so that only the divider's clock-to-output is mixed. In run 9
+the configuration registers read 540 and 349 ps in the flow's session against 565 and 320 ps one corner at a time.
+
+The divider sat in a scan chain. Clocked at the root, 500 ps ahead of its neighbours, it missed hold by 231 ps at
+the next flop, and the chain loaded its output. It is now left out of the chains (``FLU_SCAN_EXCLUDE``), with its
+scan input on its data input.
+
+The update path's gated clock trees carried the overflow. The congestion reports of runs 7 and 8 name the root nets
+of the gates in the update path, all within about 150 um of the north strip, with a usage of about 200 against a
+capacity of 16 to 24 in single gcells. The tree builder gives root nets a wide-spacing rule, and the router dropped
+it net by net without converging. The trees are now built with ``-apply_ndr none``, and the gates get one tap for each
+column like the registers. One tap for all gates had let the tree builder clone it for the exception queue's gates
+300 um away, and the clone's gates were never balanced.
+
+Run 8 took the first two fixes, run 9 all three. Run 9 also anchors the exception queue's output register, valid,
+read pointer and count in the column east of pipe 3 during global placement (``flow/top_anchors.tcl``), because the
+placer had put the queue in the north strip, 200 um from ``exq_ready``. A placement region for the queue made the
+placer diverge (GPL-0305) with both inclusive and exclusive regions. Slew is now repaired after the tree, since the
+``rst_n`` feed-through reached pipe 0 through a ``BUFx3`` on 43 fF with 398 ps of slew, and hold repair may use 10%
+of the cells.
+
+Run 10 repeated run 9's tree with the column's register tap aimed 40 ps late, to give ``exq_ready`` the time that the
+5% derate takes from it. Setup improved to -15.3 ps, but hold repair stopped after 426 buffers with -62.5 ps left on
+the queue's scan inputs and about -20 ps on many others, so the top went on from run 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - after the tree, one corner a session
+     - run 7
+     - run 8
+     - run 9
+   * - setup WNS / TNS, slow (ps)
+     - -55.9 / -5,301
+     - -72.2 / -7,435
+     - -43.8 / -3,228
+   * - hold WNS / TNS, fast (ps)
+     - -230.9 / -12,395
+     - -56.4 / -6,872
+     - -4.2 / -163
+   * - hold WNS, slow (ps)
+     - -336.6
+     - -74.6
+     - -4.1
+   * - top register skew, slow / fast (ps)
+     - 110.8 / 51.4
+     - 96.0 / 59.7
+     - 58.1 / 51.2
+   * - with the partitions' latest register, slow / fast (ps)
+     - 110.8 / 92.7
+     - 96.0 / 101.0
+     - 64.8 / 101.1
+   * - hold buffers
+     - 3,074 (limit)
+     - 3,074 (limit)
+     - 3,093
+   * - global route
+     - stopped, not converging
+     - stopped, not converging
+     - 0 overflow, 4.3 min, 12.4% of resources
+
+Run 9's worst setup path is ``exq_ready`` to the queue's output register. The port's budget leaves 450 ps, the 5%
+derates take about 50 ps of it on the two clock paths, and the ready signal fans out to 114 flops.
+
+Route and final stage of run 9
+------------------------------
+
+Run 9 routed globally in 4.3 minutes with no overflow and in detail in 74 minutes on four threads (the partition's
+run 8 shared the machine), from 27,519 violations after the first pass to 0 after the eighth::
+
+    M2   2117844   370917   17.51%   0 / 0 / 0
+    M6   1282468   206963   16.14%   0 / 0 / 0
+    M7    816734     6773    0.83%   0 / 0 / 0
+    Total wire length = 784893 um.   Total number of vias = 653010.
+
+The final stage merged the partition's run 6 GDS into the top's (``6_final.gds``, 143 MB) and extracted the top.
+Global routing repairs nothing at the top (``SKIP_INCREMENTAL_REPAIR``), so the longer routed wires show first in the
+final report: the flow's two-corner report gives -150.2 ps of setup on ``exq_ready`` to the queue's output register.
+The route stretched that path's two long nets (45 and 60 ps of wire, 138 and 183 ps of slew): the queue's read
+multiplexer sits by its entries in the north half of the column, 150 um from the anchored output register.
+
+Sign-off of run 9
+~~~~~~~~~~~~~~~~~
+
+The first full ``signoff run signoff/flu_top.toml --record`` on the routed top (commit 36052fc with the partition's
+run 6) was stopped with every other run on the machine after its first twelve checks. It had passed lock, size,
+placement, grid, crossings, design, parasitics and corners, and failed four::
+
+    FAIL  structure    fail constant_output: 18 constant outputs not listed ...: exq_data[114], ... and 13 more
+                       fail unread_input: 10 unread inputs not listed ...: s_axi_araddr[0], s_axi_araddr[1], ...
+    FAIL  electrical   fail slew/func/SS: 306 pins over; worst u_cfg_clock_mux.u_select/A 0.6894 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.1308 ns, exq_ready to u_exq.exq_data[50]$_DFFE_PP_/D; 230 endpoints
+                       fail hold/func/SS: -0.043238 ns, ... to u_update.u_miss.winner[100]$_DFF_P_/SI; 156 endpoints
+                       fail hold/func/FF: -0.035468 ns, ... to u_update.u_miss.winner[130]$_DFF_P_/SI; 836 endpoints
+                       fail hold/shift/SS: -0.077351 ns, ... to u_status.exceptions[3]$_SDFF_PN0_/SI; 417 endpoints
+    FAIL  equiv        fail macros: 16 of 1463 macro inputs differ from the synthesised netlist: u_pipe3/scan_in[0] ...
+
+The constant outputs are the exception record's reserved bits, and the unread inputs the AXI4-Lite address bits below
+the word and the protection bits; both need ``[[allow]]`` entries with their reasons. The macro inputs are the
+partitions' scan inputs, which the top's stitching rewires. ``test_mode`` reaches the clock mux's select without a
+buffer, because the flow's port buffering skips an input under case analysis. The hold misses are on scan inputs
+after routing, where the tree's estimate and the routed clock wires differ. No routed repair or ECO has been run on
+the top. A second full run was started from the same files; its record is in ``runs/signoff.csv`` if it finished.
+
+Project checks on the routed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - check
+     - result
+     - figures
+   * - ``make check-targets``
+     - pass
+     - partition utilization 53.8%, SLVT 0.4% (partition), 1.4% (top), 0.7% (block); channels 9.996 um; aspect
+       3.07 to 1 (767.6 by 249.8 um)
+   * - ``make rule-report``
+     - fail (top)
+     - partition clean; top: 0 reserved-track shapes, 0 padding faults, 196.2 um of trunk wire off M6 and M7 in 87
+       segments (1,666 um on M6 and M7)
+   * - ``make scan-shift``
+     - pass
+     - 4 partition chains of 825 and 826 flops; 16 top chains of 1,419 to 1,421 flops through all 16 partition
+       chains, 0 bits wrong; the divider left out by design
+   * - ``make four-state``
+     - pass
+     - no control output unknown after reset, 0 unknown samples of qualified data, on both final netlists
+   * - ``make bumps-current``
+     - pass
+     - the committed bump file matches the floorplan (80 VDD and 75 VSS bumps)
+   * - ``make flat-timing``, ``make clock-skew``
+     - failed to run first
+     - the four sessions stopped in the clock source trace (a partition boundary pin gave two instances); fixed in
+       ``scripts/flat_timing.tcl`` and run again

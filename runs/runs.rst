@@ -160,7 +160,57 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (partition)
      - as run 6
      - ``make_signoff.rst``
+   * - pipe route 7
+     - flu_pipe
+     - GDS, sign-off FAIL (electrical, clocks, drc, slack, ir)
+     - +8.8
+     - 0
+     - -9.1
+     - 0
+     - 213 (V2, V4 at the channel straps)
+     - 22,004 cells
+     - ``flu_pipe_route_and_signoff.rst``
+   * - top route 7
+     - flu_top
+     - global route (stopped)
+     - -55.9 after tree
+     - -5,301
+     - -230.9
+     - not converging
+     - not run
+     - 72 um strip
+     - ``flu_top_clock_and_route.rst``
+   * - top route 8
+     - flu_top
+     - global route (stopped)
+     - -72.2 after tree
+     - -7,435
+     - -56.4
+     - not converging (gated clock roots)
+     - not run
+     - as run 7
+     - ``flu_top_clock_and_route.rst``
+   * - top route 9
+     - flu_top
+     - GDS, sign-off stopped after 12 checks (structure, electrical, slack, equiv failed)
+     - -130.8
+     - not read
+     - -35.5 (func), -69.6 (shift)
+     - 0
+     - 0 (router)
+     - 131,250 um2 with partitions, 69% util
+     - ``flu_top_clock_and_route.rst``
+   * - top route 10
+     - flu_top
+     - clock tree, dropped
+     - -15.3 after tree
+     - -120
+     - -62.5
+     - not run
+     - not run
+     - as run 9
+     - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 6 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7 and top row 9 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.

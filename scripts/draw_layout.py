@@ -1,4 +1,4 @@
-# Layout picture of a placed database
+# Layout picture of a placed or routed database
 #
 # Run under openroad -python: draw_layout.py DATABASE PICTURE [UM_PER_PIXEL]
 import struct
@@ -37,6 +37,7 @@ density = [[0.0] * width for _ in range(height)]
 macro = [[False] * width for _ in range(height)]
 
 # Accumulate cell area per pixel and mark macros
+# Fill, tap and end cells are left out, so that a routed layout shows its logic as a placed one does.
 for instance in block.getInsts():
     box = instance.getBBox()
     x0, y0 = box.xMin() / dbu / scale, box.yMin() / dbu / scale
@@ -45,6 +46,8 @@ for instance in block.getInsts():
         for y in range(int(y0), min(height, int(y1) + 1)):
             for x in range(int(x0), min(width, int(x1) + 1)):
                 macro[y][x] = True
+        continue
+    if instance.getMaster().isFiller() or instance.getMaster().getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP"):
         continue
     x, y = int((x0 + x1) / 2), int((y0 + y1) / 2)
     if 0 <= x < width and 0 <= y < height:

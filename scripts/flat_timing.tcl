@@ -147,16 +147,19 @@ while {[llength $pending]} {
     set pending [lrange $pending 0 end-1]
     if {[dict exists $visited [get_full_name $pin]] || [dict size $visited] > 1000} continue
     dict set visited [get_full_name $pin] 1
-    if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} continue
-    if {[dict exists $registers [get_full_name $cell]]} {
-        dict set clock_sources [get_full_name $cell] 1
-        continue
-    }
-    if {![regexp {^(BUF|INV|CKINV|HB|AO22)} [get_property $cell ref_name]]} continue
-    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-        set net [get_nets -quiet -of_objects $input]
-        if {$net ne "" && $net ne "NULL"} {
-            lappend pending {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[catch {get_cells -quiet -of_objects $pin} cells] || $cells eq ""} continue
+    # A pin on a partition's boundary gives the partition's instance and its own
+    foreach cell $cells {
+        if {[dict exists $registers [get_full_name $cell]]} {
+            dict set clock_sources [get_full_name $cell] 1
+            continue
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB|AO22)} [get_property $cell ref_name]]} continue
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set net [get_nets -quiet -of_objects $input]
+            if {$net ne "" && $net ne "NULL"} {
+                lappend pending {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+            }
         }
     }
 }

@@ -2,6 +2,7 @@
 """Scan shift simulation of the netlists"""
 
 import argparse
+import fnmatch
 import json
 import os
 import random
@@ -648,10 +649,19 @@ def compare_chain(chain, stream, observed):
     return errors, measured
 
 
-def run_level(label, module, library, controls, patterns, clocks, out, seed, timeout, partitions=None, sources=()):
+def run_level(label, module, library, controls, patterns, clocks, out, seed, timeout, partitions=None, sources=(),
+              excluded=()):
     log(f"{label}: tracing chains in {module.name}")
     scan_in, scan_out = split_scan_ports(module, patterns)
     chains, missing = trace_chains(module, library, scan_in, scan_out, partitions)
+
+    # Take out the flops that the flow leaves out of the chains on purpose
+    left_out = {pattern: [name for name in missing if fnmatch.fnmatchcase(name.lstrip("\\"), pattern)]
+                for pattern in excluded}
+    for pattern, names in left_out.items():
+        log(f"{label}: {len(names)} scan flops left out by design as {pattern}")
+    missing = [name for name in missing if not any(name in names for names in left_out.values())]
+    unmatched = [pattern for pattern, names in left_out.items() if not names]
     for chain in chains:
         inner = f", partition {chain.partition[0]} chain {chain.partition[1]} ({chain.partition[2]} flops)" \
             if chain.partition else ""
@@ -708,9 +718,9 @@ def run_level(label, module, library, controls, patterns, clocks, out, seed, tim
     log(f"{label}: {'PASS' if balanced else 'FAIL'} balance: {len(chains)} chains of {min(lengths)} to "
         f"{max(lengths)} flops" + (f" (own segments {min(own)} to {max(own)}, partition chains "
                                    f"{min(inner)} to {max(inner)})" if inner else ""))
-    covered = not missing
+    covered = not missing and not unmatched
     log(f"{label}: {'PASS' if covered else 'FAIL'} coverage: {sum(lengths)} flops in chains, "
-        f"{len(missing)} scan flops outside them")
+        f"{len(missing)} scan flops outside them" + (f", no flop left out as {', '.join(unmatched)}" if unmatched else ""))
     return failures + (not balanced) + (not covered), chains
 
 
@@ -719,6 +729,8 @@ def main():
     parser.add_argument("--pipe", required=True, help="partition netlist")
     parser.add_argument("--top", help="top netlist, linked with the partition netlist")
     parser.add_argument("--only", choices=["pipe", "top"], help="run one level")
+    parser.add_argument("--top-excluded", action="append", default=[],
+                        help="pattern of top flops that the flow leaves out of the chains")
     parser.add_argument("--out", default=str(ROOT / "build/sim/scan"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each compile or run")
@@ -761,7 +773,7 @@ def main():
             top_controls, top_patterns, top_clocks = read_scan_ports("signoff/flu_top.toml")
             top_failures, top_chains = run_level("top", top, library, top_controls, top_patterns, top_clocks,
                                                  out / "top", args.seed, args.timeout, partitions,
-                                                 sources=[args.top, args.pipe])
+                                                 sources=[args.top, args.pipe], excluded=args.top_excluded)
             entered = {chain.partition[:2] for chain in top_chains if chain.partition}
             expected = partition_count * len(pipe_result)
             entered_all = len(entered) == expected

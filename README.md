@@ -8,23 +8,21 @@ the VF's default action, ages idle entries over 8-bit stamps, and queues keys th
 implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pipe`, placed four times) and a top level
 (`flu_top`), with 43 SRAM macros.
 
-![flu_top after its clock tree: the four routed partitions in a row, the top's logic packed into the middle of the north strip](doc/images/flu_top_cts.png)
+![flu_top routed: the four partitions in a row, the top's logic in the middle of the north strip and the exception queue in the column east of pipe 3](doc/images/flu_top_routed.png)
 
-The picture is the top after its clock tree (top run 5, `build/flow/results/asap7/flu_top/base/4_cts.odb`), drawn by
-`scripts/draw_layout.py`; the top is not routed yet. Macros and partitions are blue, standard cells red by density.
-The top's cells fill the middle 340 um of the 48 um north strip, which is where its global route overflows.
-`doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
+The picture is the routed top (top run 9, `build/flow/results/asap7/flu_top/base/6_final.odb`), drawn by
+`scripts/draw_layout.py`. Partitions and macros are blue, standard cells red by density (fill, tap and end cells
+left out). `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen yet. The partition `flu_pipe` is routed to GDS and its
-full `signoff run` passes 25 checks and fails two (hold on one reset path, and IR drop). The top `flu_top` has its
-clock tree as planned, but its global route does not converge in the middle of the north strip, where the
-partitions' miss and hit buses meet the update path, so the top has no routed database, GDS or full sign-off yet.
-The strip lacks horizontal tracks: a global-route probe of the placed top has no overflow with the strip raised from
-48 to 72 um, and the floorplan now uses 72 um, but the top has not been rebuilt on it yet. Partition figures come from partition run 6 (`runs/flu_pipe_route_and_signoff.rst`), built with the
-scripts of commit cc6ed3d; top figures from top run 5 (`runs/flu_top_clock_and_route.rst`); bench figures from
-`signoff run` at the commit that holds this README. SRAM timing rests on typical-only views, so it is an estimate.
+The design is **not signed off**, and the RTL is not frozen. Both levels are routed to GDS at full size. The
+partition `flu_pipe` (run 6) passes 25 of its sign-off checks and, with the present constraints, misses hold by
+0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 9, commit 36052fc, with
+partition run 6) is routed with no router violations on the 72 um north strip; its first full sign-off was stopped
+after twelve checks with setup, hold, slew, structure and equivalence misses listed in `signoff/pending`, and no
+routed repair or ECO has been run on it yet. Figures name their run; the records are in `runs/`. SRAM timing rests
+on typical-only views, so it is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -34,33 +32,37 @@ scripts of commit cc6ed3d; top figures from top run 5 (`runs/flu_top_clock_and_r
 | coverage, lines and branches | 90% | top 100% and 99.2%, partition 100% and 100% | `signoff run --only coverage` (CI) |
 | mutants caught | 85% (26 of 30), control 14 of 20 | top 28 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 | `signoff run --only mutants` |
 | setup WNS at SS, `flu_pipe`, routed | 0 or better | +15.0 ps | partition run 6 sign-off |
-| hold WNS at FF, `flu_pipe`, routed | 0 or better | -14.7 ps (`rst_n` to `block_rst_n`, open) | partition run 6 sign-off |
+| hold WNS at FF, `flu_pipe`, routed | 0 or better | -0.5 ps (2 endpoints, open) | partition run 6, `--only slack` with the present constraints |
 | clock skew and port skew, `flu_pipe` | 100 ps; port registers within 50 ps | 50 ps; 32 ps | partition run 6 sign-off |
 | static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 1.12% VDD, 1.02% VSS (open) | partition run 6 sign-off |
 | DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 65 of 324 DRC windows) | partition run 6 sign-off |
-| rule report, `flu_pipe` | zero faults | 0 reserved-track shapes, 0 trunk wire off M5-M6, 0 padding faults | `scripts/rule_report.py` on run 6 |
-| scan chains, `flu_pipe` | shift through every chain | 4 chains of 825 and 826 flops pass | `scripts/scan_shift.py` on run 6 |
-| partition utilization | 53% | 53.8% | partition run 6 sign-off |
-| channels between partitions | 12 um or less | 10.0 um | `scripts/check_targets.py`, top after its tree |
-| die aspect | about 3:1 | 767.6 x 225.7 um (3.40:1) as built; 767.6 x 249.75 um (3.07:1) in the committed floorplan | `scripts/check_targets.py`; `flow/floorplan.py` |
-| SLVT share | at most 28% of cells | 0.6% of the block | `scripts/check_targets.py` |
-| clock insertion, flat | 600 ps (710 ps through the divider) | 584 ps (693 ps), top before routing (estimate) | `scripts/clock_skew.py` |
-| clock skew, flat | 100 ps | 251 ps at SS, 166 ps at FF, top before routing (open) | `scripts/clock_skew.py` |
-| setup and hold, `flu_top` | met | -194 ps setup, -278 ps hold after the tree (open) | top run 5 |
-| static IR drop, `flu_top` | 2.2% | not run, no routed top | |
+| setup and hold, `flu_top`, routed | 0 or better | -130.8 ps setup at SS (`exq_ready`), hold -35.5 ps at FF and -77.4 ps in shift (open) | top run 9 sign-off |
+| slew, `flu_top` | 320 ps | 306 pins over at SS, worst 689 ps (open) | top run 9 sign-off |
+| router violations, `flu_top` | 0 | 0 (784,893 um of wire) | top run 9 |
+| static IR drop, `flu_top` | 2.2% | not measured (the sign-off run was stopped) | |
+| rule report | zero faults | partition clean; top 196 um of trunk wire off M6-M7 (open) | `make rule-report` |
+| scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists |
+| four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists |
+| partition utilization | 53% | 53.8% | `make check-targets` |
+| channels between partitions | 12 um or less | 10.0 um | `make check-targets` |
+| die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` |
+| SLVT share | at most 28% of cells | 0.7% of the block | `make check-targets` |
+| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | see `runs/flu_top_clock_and_route.rst` | `make flat-timing`, `make clock-skew` |
 | cells, `flu_pipe` | 25,000 planned | 22,004 placed (19,358 synthesized) | partition run 6 |
-| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 49,590 after the tree (36,294 synthesized, open) | top run 5 |
+| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 45,396 routed (36,497 synthesized, open) | top run 9 |
 
-What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`),
-the protocol model check (`make model`), the reference model (`model/`), the full RTL, the testbench with coverage
-and mutants above their bars at both levels, the constraints, the partition's route to GDS with its views for the
-top, and the project's own checks (scan shift, four-state simulation, block targets, rule report, flat timing and
-flat skew), each seen to fail on a bad input.
+What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`,
+including the review of the taller north strip), the protocol model check (`make model`), the reference model
+(`model/`), the full RTL, the testbench with coverage and mutants above their bars at both levels, the constraints,
+both levels routed to GDS with the partition's views for the top, the scan chains and the four-state simulation on
+the final netlists, and the block targets.
 
-What is open is listed in `signoff/pending` with its figure: the top's route and everything that reads it, the
-partition's reset-path hold and IR drop, the flat clock skew, the top's size, and the exception queue's column. The
-ECO stage (`flow/eco.tcl`) crashed in detailed route on its first trial and is not part of the final stage. `make
-signoff` was started from a clean clone once; its record is in `runs/make_signoff.rst`.
+What is open is listed in `signoff/pending` with its figure: the top's timing, slew, structure and equivalence items
+and the rest of its sign-off, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers,
+the top's size and the exception queue's column. RTL freeze is not declared, because the top's worst path
+(`exq_ready` to the exception queue's output register) may need a change to the queue's read structure. The ECO stage
+(`flow/eco.tcl`) has not been run to its end. `make signoff` was started from a clean clone once, before the top was
+routed; its record is in `runs/make_signoff.rst`.
 
 ## Tools
 
