@@ -442,7 +442,14 @@ Project checks on the routed levels
    * - ``make bumps-current``
      - pass
      - the committed bump file matches the floorplan (80 VDD and 75 VSS bumps)
-   * - ``make flat-timing``, ``make clock-skew``
-     - failed to run first
-     - the four sessions stopped in the clock source trace (a partition boundary pin gave two instances); fixed in
-       ``scripts/flat_timing.tcl`` and run again
+   * - ``make flat-timing``
+     - fail
+     - the four sessions first stopped in the clock source trace (a partition boundary pin gave two instances), fixed
+       in ``scripts/flat_timing.tcl``. Then, in func: setup -106.3 ps at SS (into pipe 0 -46.6 ps from the update
+       bus, out of pipe 3 -70.7 ps to the status counters) and +47.7 ps at FF; hold -47.9 ps at SS and -35.5 ps at FF,
+       -23.4 ps on reports out of pipe 2. In shift: hold -69.6 ps at FF
+   * - ``make clock-skew``
+     - fail
+     - skew 304.1 ps at SS in func over 22,509 pins, earliest 306.1 ps at the exception queue's write pointer and
+       latest 610.2 ps in the miss arbiter; insertion 610.2 ps against 600; ``clk_cfg`` insertion 554.1 ps against
+       710

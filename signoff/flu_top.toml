@@ -37,8 +37,20 @@ lef = "build/flow/flu_pipe/base/abstract/flu_pipe.lef"
 gds = "build/flow/results/asap7/flu_pipe/base/6_final.gds"
 lib = { slow = "build/flow/flu_pipe/base/abstract/flu_pipe_slow.lib", fast = "build/flow/flu_pipe/base/abstract/flu_pipe_fast.lib", typical = "build/flow/flu_pipe/base/abstract/flu_pipe_typical.lib" }
 
+# Outputs fixed by the specification
+[[allow]]
+what = "constant_output"
+names = ["exq_data[114]", "exq_data[115]", "exq_data[116]", "exq_data[117]", "exq_data[118]", "exq_data[119]", "exq_data[120]", "exq_data[121]", "exq_data[122]", "exq_data[123]", "exq_data[124]", "exq_data[125]", "exq_data[126]", "exq_data[127]", "s_axi_bresp", "s_axi_rresp"]
+reason = "the exception record's reason field has one value (0, no free way) and bits 127:116 are zero; every AXI4-Lite response is OKAY"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the protection bits are ignored, and every register is a 32-bit word at an offset that is a multiple of 4"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "flu_pipe/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
+reason = "scan chains are stitched by the flow after placement, and the top rewires each partition's scan inputs, which its flops read only in shift"

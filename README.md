@@ -47,7 +47,8 @@ on typical-only views, so it is an estimate.
 | channels between partitions | 12 um or less | 10.0 um | `make check-targets` |
 | die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` |
 | SLVT share | at most 28% of cells | 0.7% of the block | `make check-targets` |
-| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | see `runs/flu_top_clock_and_route.rst` | `make flat-timing`, `make clock-skew` |
+| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 304 ps skew, 610 ps insertion at SS (open); 554 ps through the divider | `make clock-skew` on top run 9 and partition run 6 |
+| setup and hold, flat | met | -106.3 ps setup at SS, -47.9 ps hold at SS and -35.5 ps at FF in func (open) | `make flat-timing` |
 | cells, `flu_pipe` | 25,000 planned | 22,004 placed (19,358 synthesized) | partition run 6 |
 | cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 45,396 routed (36,497 synthesized, open) | top run 9 |
 
