@@ -20,8 +20,8 @@ The design is **not signed off**, and the RTL is not frozen. Both levels are rou
 partition `flu_pipe` (run 6) passes 25 of its sign-off checks and, with the present constraints, misses hold by
 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 9, commit 36052fc, with
 partition run 6) is routed with no router violations on the 72 um north strip; its first full sign-off was stopped
-after twelve checks with setup, hold, slew, structure and equivalence misses listed in `signoff/pending`, and no
-routed repair or ECO has been run on it yet. Figures name their run; the records are in `runs/`. SRAM timing rests
+after twelve checks with setup, hold and slew misses listed in `signoff/pending` (structure and equivalence pass
+since with their allow and hold entries, in `--only` runs), and no routed repair or ECO has been run on it yet. Figures name their run; the records are in `runs/`. SRAM timing rests
 on typical-only views, so it is an estimate.
 
 | target | required | measured | from |
@@ -58,8 +58,8 @@ including the review of the taller north strip), the protocol model check (`make
 both levels routed to GDS with the partition's views for the top, the scan chains and the four-state simulation on
 the final netlists, and the block targets.
 
-What is open is listed in `signoff/pending` with its figure: the top's timing, slew, structure and equivalence items
-and the rest of its sign-off, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers,
+What is open is listed in `signoff/pending` with its figure: the top's timing and slew, flat timing and flat clock
+skew, the rest of the top's sign-off, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers,
 the top's size and the exception queue's column. RTL freeze is not declared, because the top's worst path
 (`exq_ready` to the exception queue's output register) may need a change to the queue's read structure. The ECO stage
 (`flow/eco.tcl`) has not been run to its end. `make signoff` was started from a clean clone once, before the top was
