@@ -412,7 +412,8 @@ the word and the protection bits; both need ``[[allow]]`` entries with their rea
 partitions' scan inputs, which the top's stitching rewires. ``test_mode`` reaches the clock mux's select without a
 buffer, because the flow's port buffering skips an input under case analysis. The hold misses are on scan inputs
 after routing, where the tree's estimate and the routed clock wires differ. No routed repair or ECO has been run on
-the top. A second full run was started from the same files; its record is in ``runs/signoff.csv`` if it finished.
+the top. A second full run from the same files stopped after seven checks, so no full sign-off of the routed top
+has finished yet.
 
 Project checks on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
