@@ -412,8 +412,17 @@ the word and the protection bits; both need ``[[allow]]`` entries with their rea
 partitions' scan inputs, which the top's stitching rewires. ``test_mode`` reaches the clock mux's select without a
 buffer, because the flow's port buffering skips an input under case analysis. The hold misses are on scan inputs
 after routing, where the tree's estimate and the routed clock wires differ. No routed repair or ECO has been run on
-the top. A second full run from the same files stopped after seven checks, so no full sign-off of the routed top
-has finished yet.
+the top. A second full run from the same files stopped after seven checks. A third, with the allow and hold entries
+of commit 043a683 and fourteen threads, had reported 22 passing checks (structure, equiv, gatesim, mutants, lvs,
+routing among them) and four failing when the session ended, with rtl and drc still running::
+
+    OPEN  slack        28 of 36 items passed
+    OPEN  electrical   7 of 13 items passed
+    FAIL  clocks       fail slew/func/TT: 203.73 ps (at most 60), u_update.u_miss.winner[33]$_DFF_P_/CLK; 74 of 9514 pins over
+    FAIL  ir           fail drop/VDD: 2.548 % (at most 2.2), 17.8 mV at clkbuf_4_7__f_clock_registers2 (462.132, 233.55)
+                       fail drop/VSS: 2.3436 % (at most 2.2), 16.4 mV at clkbuf_4_7__f_clock_registers2 (462.132, 233.82)
+
+So no full sign-off of the routed top has finished yet.
 
 Project checks on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,9 +19,10 @@ left out). `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 The design is **not signed off**, and the RTL is not frozen. Both levels are routed to GDS at full size. The
 partition `flu_pipe` (run 6) passes 25 of its sign-off checks and, with the present constraints, misses hold by
 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 9, commit 36052fc, with
-partition run 6) is routed with no router violations on the 72 um north strip; its first full sign-off was stopped
-after twelve checks with setup, hold and slew misses listed in `signoff/pending` (structure and equivalence pass
-since with their allow and hold entries, in `--only` runs), and no routed repair or ECO has been run on it yet. Figures name their run; the records are in `runs/`. SRAM timing rests
+partition run 6) is routed with no router violations on the 72 um north strip; no full sign-off of it has finished yet:
+the last run had passed 22 checks (structure, equivalence, gate simulation, mutants, LVS, routing among them) and
+failed setup and hold, slew, clock slew and IR drop when the session ended, with `rtl` and `drc` still running. The
+misses are listed in `signoff/pending`, and no routed repair or ECO has been run on the top yet. Figures name their run; the records are in `runs/`. SRAM timing rests
 on typical-only views, so it is an estimate.
 
 | target | required | measured | from |
@@ -39,7 +40,8 @@ on typical-only views, so it is an estimate.
 | setup and hold, `flu_top`, routed | 0 or better | -130.8 ps setup at SS (`exq_ready`), hold -35.5 ps at FF and -77.4 ps in shift (open) | top run 9 sign-off |
 | slew, `flu_top` | 320 ps | 306 pins over at SS, worst 689 ps (open) | top run 9 sign-off |
 | router violations, `flu_top` | 0 | 0 (784,893 um of wire) | top run 9 |
-| static IR drop, `flu_top` | 2.2% | not measured (the sign-off run was stopped) | |
+| static IR drop, `flu_top` | 2.2% | 2.55% VDD, 2.34% VSS at a clock buffer in the north strip (open) | top run 9, third sign-off run |
+| clock slew, `flu_top` | 60 ps at TT on clock pins | 74 pins over, worst 203.7 ps (open) | top run 9, third sign-off run |
 | rule report | zero faults | partition clean; top 196 um of trunk wire off M6-M7 (open) | `make rule-report` |
 | scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists |
 | four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists |
