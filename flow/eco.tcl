@@ -56,7 +56,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Delay the endpoints that the hold repair left
 # The repair gave up on the partition's reset register (RSZ-0064) and spent its buffers elsewhere. A chain of small
 # buffers ahead of the pin mends such an endpoint, one stage at a time while its setup slack allows.
-set delay_cell [get_lib_cells */BUFx2_ASAP7_75t_L]
+set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
 set added 0
 foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max $::env(HOLD_SLACK_MARGIN)] {

@@ -61,34 +61,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_top_clock $::top_clock_taps
 
+# Split the widest leaves before the groups are balanced
+if {[split_clock_leaves 50.0 {}]} {
+    estimate_parasitics -placement
+}
+
 # Delay each group of registers until it meets the partitions' registers at the slow corner
 # A group is a register tap, the configuration clock's tap or one clock gate. A chain of small buffers goes in ahead
 # of the group's tap buffer or gate. The gates' taps first get the delay that all their gates share.
-set groups {}
-set gate_taps {}
-foreach tap $::top_clock_taps {
-    if {![string match clock_gates* $tap]} {
-        dict set groups $tap [[$block findInst $tap] findITerm A]
-        continue
-    }
-    set pending [list [$block findNet $tap]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach load [$net getITerms] {
-            if {[$load getIoType] ne "INPUT"} continue
-            set load_inst [$load getInst]
-            set master [[$load_inst getMaster] getName]
-            if {[string match BUF* $master] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
-                lappend pending [[$load_inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master]} {
-                set gated [[[$load_inst findITerm GCLK] getNet] getName]
-                dict set groups $gated $load
-                dict lappend gate_taps $tap $gated
-            }
-        }
-    }
-}
+lassign [clock_groups $::top_clock_taps] groups gate_taps
 set target [partition_target]
 puts [format "clock: target register latency %.1f ps slow, %.1f ps fast, %d groups" [dict get $target slow] \
     [dict get $target fast] [dict size $groups]]
@@ -106,62 +87,7 @@ dict for {tap gated} $gate_taps {
 }
 
 # Balance each group, removing stages where a group overshoots
-set stages {}
-set prefix {}
-set index 0
-dict for {group head} $groups {
-    dict set stages $group 0
-    dict set prefix $group clock_delay[incr index]
-}
-set stage_delay 15.0
-
-set measured {}
-set stage_delay_of {}
-for {set round 0} {$round < 5} {incr round} {
-    estimate_parasitics -placement
-    set latencies [tap_latencies [dict keys $groups]]
-    set changed 0
-    set means {}
-    dict for {group head} $groups {
-        if {![dict exists $latencies [list $group slow]]} {
-            error "clock: no register found behind $group"
-        }
-        set now [mean [dict get $latencies [list $group slow]]]
-        lappend means $now
-        if {[dict exists $measured $group]} {
-            lassign [dict get $measured $group] latency count
-            set added [expr {[dict get $stages $group] - $count}]
-            if {$added != 0} {
-                dict set stage_delay_of $group [expr {min(max(($now - $latency) / $added, 8.0), 30.0)}]
-            }
-        }
-        dict set measured $group [list $now [dict get $stages $group]]
-        set delay [expr {[dict exists $stage_delay_of $group] ? [dict get $stage_delay_of $group] : $stage_delay}]
-        set count [expr {round(([dict get $target slow] - $now) / $delay)}]
-        if {$round == 0 && $count > 1} {
-            set count 1
-        }
-        if {$count > 0} {
-            add_stages $head $count [dict get $prefix $group] [dict get $stages $group]
-        } elseif {$count < 0 && [dict get $stages $group] > 0} {
-            set count [expr {max($count, -[dict get $stages $group])}]
-            remove_stages $head [expr {-$count}] [dict get $prefix $group]
-        } else {
-            continue
-        }
-        dict incr stages $group $count
-        incr changed [expr {abs($count)}]
-    }
-    set means [lsort -real $means]
-    puts [format "clock: round %d group means %.1f to %.1f ps slow, %d stages changed" $round [lindex $means 0] \
-        [lindex $means end] $changed]
-    if {!$changed} break
-}
-set total 0
-dict for {group count} $stages {
-    incr total $count
-}
-puts "clock: $total delay stages in [dict size $groups] groups"
+balance_clock_groups $groups [dict get $target slow] 5 {estimate_parasitics -placement} {} ""
 global_connect
 estimate_parasitics -placement
 report_top_clock $::top_clock_taps
@@ -192,11 +118,14 @@ report_worst_slack -min
 # Hold repair is held to 10% of the cells and its stop is caught. Unbounded, it reached the flow's buffer limit
 # (RSZ-0060) with 9,982 buffers on 3,121 endpoints and failed the stage, while the configuration clock's latency
 # was still mixed across the corners. At 6% it stopped with scan-in hold misses of up to 56 ps left.
-repair_design
+buffer_test_mode
+hold_clock_tree 1
+repair_design_free
 repair_timing_helper -setup
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
     puts "hold repair: stopped at the buffer limit, $message"
 }
+hold_clock_tree 0
 
 # Legalize the repair buffers
 source $::env(FLU_ROOT)/flow/before_legalize.tcl

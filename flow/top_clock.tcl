@@ -181,3 +181,261 @@ proc remove_stages {head count prefix} {
         $head connect $input
     }
 }
+
+# Taps of a built tree, as the output nets of the tap buffers
+# The gates' shared delay stages and the trunk's repeaters are no taps.
+proc find_clock_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clock_(gates|registers)[a-z0-9_]*$|^clock_config$} $name] ||
+            [string match *_repeater* $name] || [string match *_delay_* $name]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend taps [[$output getNet] getName]
+        }
+    }
+    return $taps
+}
+
+# Groups that the tree balances, as {net head}
+# A group is a register tap or the configuration clock's tap, led by the tap buffer's input, or one clock gate, led
+# by its clock pin and named by its gated net. The second result maps each gates' tap to its gated nets.
+proc clock_groups {taps} {
+    set block [ord::get_db_block]
+    set groups {}
+    set gate_taps {}
+    foreach tap $taps {
+        set driver [clock_net_driver [$block findNet $tap]]
+        if {![string match clock_gates* [$driver getName]]} {
+            dict set groups $tap [$driver findITerm A]
+            continue
+        }
+        set pending [list [$block findNet $tap]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach load [$net getITerms] {
+                if {[$load getIoType] ne "INPUT"} continue
+                set load_inst [$load getInst]
+                set master [[$load_inst getMaster] getName]
+                if {[string match BUF* $master] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
+                    lappend pending [[$load_inst findITerm Y] getNet]
+                } elseif {[string match ICG* $master]} {
+                    set gated [[[$load_inst findITerm GCLK] getNet] getName]
+                    dict set groups $gated $load
+                    dict lappend gate_taps $tap $gated
+                }
+            }
+        }
+    }
+    return [list $groups $gate_taps]
+}
+
+# The instance that drives a net, or an empty string
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Delay stages that already stand ahead of a group's head, as {prefix count}
+proc clock_chain {head} {
+    set prefix ""
+    set count 0
+    set net [$head getNet]
+    while {1} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || ![regexp {^(clock_delay[a-z_]*[0-9]+)_[0-9]+$} [$driver getName] -> found]} break
+        if {$prefix ne "" && $found ne $prefix} break
+        set prefix $found
+        incr count
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list $prefix $count]
+}
+
+# Add or remove delay stages until every group's mean register latency meets the target at the slow corner
+# The update script brings the parasitics up to date before each round is measured, and the other script runs
+# between the measurement and the edits. Groups that have no chain yet get one whose prefix ends in the given tag.
+proc balance_clock_groups {groups target rounds update before_edit tag} {
+    set stages {}
+    set prefix {}
+    set index 0
+    dict for {group head} $groups {
+        lassign [clock_chain $head] found count
+        incr index
+        dict set stages $group $count
+        dict set prefix $group [expr {$found ne "" ? $found : "clock_delay${tag}$index"}]
+    }
+    set measured {}
+    set stage_delay_of {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        uplevel #0 $update
+        set latencies [tap_latencies [dict keys $groups]]
+        uplevel #0 $before_edit
+        set changed 0
+        set means {}
+        dict for {group head} $groups {
+            if {![dict exists $latencies [list $group slow]]} {
+                error "clock: no register found behind $group"
+            }
+            set now [mean [dict get $latencies [list $group slow]]]
+            lappend means $now
+            if {[dict exists $measured $group]} {
+                lassign [dict get $measured $group] latency count
+                set added [expr {[dict get $stages $group] - $count}]
+                if {$added != 0} {
+                    dict set stage_delay_of $group [expr {min(max(($now - $latency) / $added, 8.0), 30.0)}]
+                }
+            }
+            dict set measured $group [list $now [dict get $stages $group]]
+            set delay [expr {[dict exists $stage_delay_of $group] ? [dict get $stage_delay_of $group] : 15.0}]
+            set count [expr {round(($target - $now) / $delay)}]
+            if {$round == 0 && $count > 1} {
+                set count 1
+            }
+            if {$count > 0} {
+                add_stages $head $count [dict get $prefix $group] [dict get $stages $group]
+            } elseif {$count < 0 && [dict get $stages $group] > 0} {
+                set count [expr {max($count, -[dict get $stages $group])}]
+                remove_stages $head [expr {-$count}] [dict get $prefix $group]
+            } else {
+                continue
+            }
+            dict incr stages $group $count
+            incr changed [expr {abs($count)}]
+        }
+        set means [lsort -real $means]
+        puts [format "clock: round %d group means %.1f to %.1f ps slow against %.1f ps, %d stages changed" $round \
+            [lindex $means 0] [lindex $means end] $target $changed]
+        if {!$changed} break
+    }
+    set total 0
+    dict for {group count} $stages {
+        incr total $count
+    }
+    puts "clock: $total delay stages in [dict size $groups] groups"
+}
+
+# Keep the repair commands off the clock tree
+# Setup repair cloned a register tap's buffer in run 9, and the clone drove three registers around the tap's delay
+# chain, 150 ps early. Every buffer and inverter that drives a clock net is held while timing is repaired. Clock
+# gates stay free, since repair buffers the scan enable ahead of their SE pins.
+proc hold_clock_tree {hold} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] ||
+            [$driver isDoNotTouch] == $hold} continue
+        $driver setDoNotTouch $hold
+        incr count
+    }
+    puts "clock: [expr {$hold ? {held} : {released}}] $count clock drivers"
+}
+
+# Buffer test_mode, which the constraints hold at 0
+# Port buffering skips an input under case analysis, and repair leaves a constant net alone, so in run 9 the port
+# drove its 560 um net itself and the clock mux's select saw 689 ps of slew. A buffer goes in at the port, and the
+# case is lifted while the design is repaired, so that the net gets repeaters.
+proc buffer_test_mode {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm test_mode]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[lindex $::floorplan(core) 3] - 2.0}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -net [get_nets [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name test_mode_port -net_name test_mode_buffered
+    puts [format "test_mode: buffered at %.2f %.2f um" $x $y]
+}
+
+# Repair slew and capacitance with test_mode free
+proc repair_design_free {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design_helper
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Split clock leaves whose slew is over a limit at the slow corner
+# The gated trees of the miss arbiter end in leaves up to 90 um wide along the partitions' north edge, and in run 9
+# their far registers saw up to 204 ps of clock slew at TT. A leaf over the limit gets a second buffer of the same
+# kind on the same input, placed at the centre of the half of its registers that lies furthest from the first.
+proc split_clock_leaves {limit before_edit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match BUF* [$master getName]] ||
+                ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK")} {
+                set loads {}
+                break
+            }
+            lappend loads $iterm
+        }
+        if {[llength $loads] < 4} continue
+        foreach iterm $loads {
+            set pin [get_pins -quiet [clock_pin_name $iterm]]
+            if {$pin eq ""} {
+                error "clock: the timer has no pin [clock_pin_name $iterm]"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit} {
+            lappend wide [list $net $driver $loads $worst]
+        }
+    }
+    if {[llength $wide]} {
+        uplevel #0 $before_edit
+    }
+    foreach candidate $wide {
+        lassign $candidate net driver loads worst
+        lassign [$driver getLocation] driver_x driver_y
+        set ranked [lsort -real -decreasing -index 0 [lmap iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y
+        }]]
+        set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+        set xs [lmap entry $far {lindex $entry 2}]
+        set ys [lmap entry $far {lindex $entry 3}]
+        set name [$driver getName]_split
+        for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+            set name [$driver getName]_split$index
+        }
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        foreach entry $far {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        puts [format "clock: split %s, %d of %d registers moved, worst slew %.1f ps" [$net getName] [llength $far] \
+            [llength $loads] $worst]
+        incr split
+    }
+    puts "clock: $split leaves split"
+    return $split
+}
+
+# The timer's name of a database pin
+proc clock_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}

@@ -9,13 +9,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLU_ROOT)/flow/top_clock.tcl
 
 # Find the taps of the built tree
+# A tap is named by its buffer. The final stage renames nets that share a name with an instance, so each tap is
+# known by its buffer's output net.
 set block [ord::get_db_block]
 set taps {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[regexp {^clock_(gates|registers)[a-z0-9_]*$|^clock_config$} $name] && ![string match *_repeater* $name] &&
-        [$block findInst $name] ne "NULL"} {
-        lappend taps $name
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_(gates|registers)[a-z0-9_]*$|^clock_config$} $name] && ![string match *_repeater* $name]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend taps [[$output getNet] getName]
+        }
     }
 }
 if {![llength $taps]} {

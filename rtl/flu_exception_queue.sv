@@ -29,6 +29,8 @@ module flu_exception_queue (
   logic [2:0]       next_read_place;
   logic [2:0]       stored_kept;
   logic [2:0]       stored_taken;
+  // The oldest record, kept as a net of its own so that synthesis leaves exq_ready out of the read multiplexer
+  (* keep *) logic [127:0] head_record;
 
   assign load_head = (stored != 3'd0) & (~exq_valid | exq_ready);
   assign exq_full = (stored == 3'(DEPTH)) & exq_valid;
@@ -76,9 +78,14 @@ module flu_exception_queue (
 
   // Move the oldest record to the output.
   // The output register is not clock gated, because exq_ready would then have to meet the gate's earlier setup.
+  // exq_ready only selects between the kept head record and the register's own value, so its path ends in one
+  // multiplexer beside each output register. Merged into the read multiplexer by synthesis, it ran up to the entries
+  // and back and missed setup by 131 ps in top run 9.
+  assign head_record = entry[read_place];
+
   always_ff @(posedge clk) begin
     if (load_head) begin
-      exq_data <= entry[read_place];
+      exq_data <= head_record;
     end
   end
 

@@ -27,7 +27,7 @@ step() {
 }
 
 # Reference model
-step model python3 -m pytest -p no:cacheprovider -q tests/test_model.py
+step model python3 -m pytest -p no:cacheprovider -q tests/test_model.py tests/test_scan_exclusion.py
 
 # Sign-off of sources, bench, coverage and mutants at each level
 step signoff_pipe_bench signoff run signoff/flu_pipe.toml --only lock,design,bench,coverage -j 8 --out "$logs/signoff_pipe_bench"

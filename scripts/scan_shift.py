@@ -649,6 +649,18 @@ def compare_chain(chain, stream, observed):
     return errors, measured
 
 
+def leave_out(missing, excluded):
+    """Split the flops outside every chain into those left out by a pattern and the rest.
+
+    Returns the flops that each pattern matched, the flops still missing and the patterns that matched none.
+    """
+    left_out = {pattern: [name for name in missing if fnmatch.fnmatchcase(name.lstrip("\\"), pattern)]
+                for pattern in excluded}
+    still_missing = [name for name in missing if not any(name in names for names in left_out.values())]
+    unmatched = [pattern for pattern, names in left_out.items() if not names]
+    return left_out, still_missing, unmatched
+
+
 def run_level(label, module, library, controls, patterns, clocks, out, seed, timeout, partitions=None, sources=(),
               excluded=()):
     log(f"{label}: tracing chains in {module.name}")
@@ -656,12 +668,9 @@ def run_level(label, module, library, controls, patterns, clocks, out, seed, tim
     chains, missing = trace_chains(module, library, scan_in, scan_out, partitions)
 
     # Take out the flops that the flow leaves out of the chains on purpose
-    left_out = {pattern: [name for name in missing if fnmatch.fnmatchcase(name.lstrip("\\"), pattern)]
-                for pattern in excluded}
+    left_out, missing, unmatched = leave_out(missing, excluded)
     for pattern, names in left_out.items():
         log(f"{label}: {len(names)} scan flops left out by design as {pattern}")
-    missing = [name for name in missing if not any(name in names for names in left_out.values())]
-    unmatched = [pattern for pattern, names in left_out.items() if not names]
     for chain in chains:
         inner = f", partition {chain.partition[0]} chain {chain.partition[1]} ({chain.partition[2]} flops)" \
             if chain.partition else ""

@@ -52,9 +52,11 @@ export POST_CTS_TCL = $(FLU_ROOT)/flow/top_after_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/top_before_global_route.tcl
-# The global route stage repairs hold without a bound and would stop at the buffer limit like the tree stage did, so
-# its repair is skipped and timing is repaired once, after the tree.
+# The global route stage's own repair fixes hold without a bound and would stop at the buffer limit like the tree
+# stage did, so it is skipped. The hook after global routing balances the tree again and repairs slew, setup and
+# bounded hold on the global route's parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/top_after_global_route.tcl
 
 # Final report and layout
 export PRE_FINAL_REPORT_TCL = $(FLU_ROOT)/flow/top_before_final_report.tcl
