@@ -29,17 +29,30 @@ module flu_exception_queue (
   logic [2:0]       next_read_place;
   logic [2:0]       stored_kept;
   logic [2:0]       stored_taken;
+  logic             arriving;
+  logic [127:0]     arriving_record;
+  logic [2:0]       queued;
   // The oldest record, kept as a net of its own so that synthesis leaves exq_ready out of the read multiplexer
   (* keep *) logic [127:0] head_record;
 
-  assign load_head = (stored != 3'd0) & (~exq_valid | exq_ready);
-  assign exq_full = (stored == 3'(DEPTH)) & exq_valid;
+  // Count the arriving record as queued.
+  // A pushed record spends a cycle in the input register, because the push crosses the die from the update path and
+  // missed the entry gates' setup by up to 260 ps in top run 12. Counted with the stored records, it leaves the
+  // queue's places, exq_full and the output timing as they were without the register.
+  assign queued = stored + {2'd0, arriving};
+  assign load_head = (queued != 3'd0) & (~exq_valid | exq_ready);
+  assign exq_full = (queued == 3'(DEPTH)) & exq_valid;
 
   // Prepare both outcomes of a read.
   // exq_ready arrives late in the cycle, so it only selects between values that are ready beforehand.
   assign next_read_place = (read_place == LAST) ? 3'd0 : read_place + 3'd1;
-  assign stored_kept = stored + {2'd0, exq_push};
+  assign stored_kept = queued;
   assign stored_taken = stored_kept - 3'd1;
+
+  // Take in the pushed record
+  always_ff @(posedge clk) begin
+    arriving_record <= exq_record;
+  end
 
   // Step the pointers and the stored count
   always_ff @(posedge clk) begin
@@ -47,8 +60,10 @@ module flu_exception_queue (
       write_place <= '0;
       read_place <= '0;
       stored <= '0;
+      arriving <= 1'b0;
     end else begin
-      if (exq_push) begin
+      arriving <= exq_push;
+      if (arriving) begin
         write_place <= (write_place == LAST) ? 3'd0 : write_place + 3'd1;
       end
       if (load_head) begin
@@ -62,7 +77,7 @@ module flu_exception_queue (
   for (genvar place = 0; place < DEPTH; place++) begin : g_entry
     flu_clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (exq_push & (write_place == 3'(place))),
+      .enable   (arriving & (write_place == 3'(place))),
       .scan_en  (scan_en),
       .gated_clk(entry_clk[place])
     );
@@ -70,7 +85,7 @@ module flu_exception_queue (
     logic [127:0] record;
 
     always_ff @(posedge entry_clk[place]) begin
-      record <= exq_record;
+      record <= arriving_record;
     end
 
     assign entry[place] = record;
@@ -81,7 +96,9 @@ module flu_exception_queue (
   // exq_ready only selects between the kept head record and the register's own value, so its path ends in one
   // multiplexer beside each output register. Merged into the read multiplexer by synthesis, it ran up to the entries
   // and back and missed setup by 131 ps in top run 9.
-  assign head_record = entry[read_place];
+  // An arriving record that finds no stored one is the oldest. It is written to its entry as well, and both pointers
+  // step past it.
+  assign head_record = (stored == 3'd0) ? arriving_record : entry[read_place];
 
   always_ff @(posedge clk) begin
     if (load_head) begin
