@@ -85,6 +85,11 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
 }
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 legalize_repairs
+
+# Repair slew once more, since setup repair removes buffers: in run 12 it left a 605 ps slew on a long net that
+# repair_design had buffered.
+repair_design_free
+legalize_repairs
 hold_clock_tree 0
 check_placement -verbose
 
