@@ -224,6 +224,77 @@ if {$divided_driver ne "" && [string match INV* [[$divided_driver getMaster] get
     error "clock: the mux's divided input is not driven by an inverter"
 }
 
+# Feed the divider's reset straight from the reset register
+# The divider is clocked at the root, some 475 ps ahead of the registers around it, so its synchronous reset has
+# about 420 ps from the reset register. Behind the reset tree's buffers it missed setup by 177 ps after the tree in
+# run 13. The reset register moves beside the divider, and the gate before the divider's D pin takes the reset from
+# a net of its own: the register's QN through one inverter where the tree inverts it once, or QN itself.
+proc reset_source {iterm flop} {
+    set inverted 0
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {$inst eq $flop} {
+            return [list [$driver getNet] $inverted]
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+set reset_flop [$block findInst {u_reset.rst_q_n$_DFF_P_}]
+set divider_flop [$block findInst {u_cfg_clock_div.clk_divided$_SDFF_PN0_}]
+if {$reset_flop eq "NULL" || $divider_flop eq "NULL"} {
+    error "reset: the reset register or the divider is missing"
+}
+set reset_pin ""
+foreach driver [[[$divider_flop findITerm D] getNet] getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL"} continue
+        set found [reset_source $input $reset_flop]
+        if {$found ne ""} {
+            set reset_pin $input
+            lassign $found qn_net inverted
+        }
+    }
+}
+if {$reset_pin eq ""} {
+    error "reset: no path from the reset register to the gate before the divider"
+}
+$reset_flop setLocation [expr {round(($root_x + 8) * $dbu)}] [expr {round(($root_y - 1) * $dbu)}]
+$reset_flop setPlacementStatus PLACED
+$reset_pin disconnect
+if {$inverted} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] divider_reset]
+    $inverter setLocation [expr {round(($root_x + 10) * $dbu)}] [expr {round(($root_y - 1) * $dbu)}]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $qn_net
+    set reset_net [odb::dbNet_create $block divider_reset]
+    [$inverter findITerm Y] connect $reset_net
+    $reset_pin connect $reset_net
+} else {
+    $reset_pin connect $qn_net
+}
+puts "reset: [[$reset_pin getInst] getName]/[[$reset_pin getMTerm] getName] fed from the reset register's QN\
+    [expr {$inverted ? {through divider_reset} : {directly}}]"
+
 # Give the configuration clock a tap after the mux
 set cfg_net [[$mux findITerm Y] getNet]
 set cfg_loads {}
