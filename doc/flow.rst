@@ -51,6 +51,23 @@ placement parasitics after resizing (``flow/after_resize.tcl``), ahead of detail
 clock tree. After the clock tree, ``flow/after_cts.tcl`` reads the constraints again with ``clock_tree_built`` set, so
 that the port budgets count from the built tree, and then repairs setup and hold at both corners.
 
+At the top, ``flow/top_before_cts.tcl`` lays the H-tree and the taps, and ``flow/top_after_cts.tcl`` hangs the SRAM
+clock pins on register leaves, splits clock leaves whose slew is over 50 ps, delays each group of registers (a
+register tap or one clock gate) with a chain of ``BUFx2`` until its mean latency meets the partitions' registers, and
+repairs. While timing is repaired, every buffer and inverter that drives a clock net is held (``dont_touch``): in
+run 9 setup repair cloned a register tap's buffer, and the clone clocked three registers 150 ps early. ``test_mode``
+gets a buffer at its port and is released from its case analysis while slew is repaired, because the timer neither
+buffers nor repairs a constant net. The tree is balanced on placement estimates, which put long trunks later than
+the routed wires do: on run 9's routed layout the groups' means had spread from 504-549 ps to 460-522 ps. So after
+global routing ``flow/top_after_global_route.tcl`` splits the leaves over 55 ps of slew, balances the groups again
+on the global route's parasitics (a group's chain can grow or shrink), repairs slew, setup and hold (to 5 ps, with at
+most 5% of the cells added) and writes the route guides again. Slew is repaired once more after the
+timing repairs, since setup repair removes buffers. The flow's own repair in that stage stays off
+(``SKIP_INCREMENTAL_REPAIR``), because it repairs hold without a bound. The divider is clocked at the root, about 475
+ps ahead of the registers, so before the tree the reset register is moved beside it and the gate before the
+divider's D pin takes the reset from the register's QN through an inverter of its own (``divider_reset``); behind
+the reset tree's buffers that path missed setup by 177 ps in run 13.
+
 Constraints
 -----------
 
@@ -300,7 +317,7 @@ and vias itself.
      - the same, in the top's rows
    * - M5
      - 0.12 um pairs every 5.4 um, and every 2.7 um over the SRAMs
-     - 0.12 um pairs every 10.8 um, and every 2.4 um over the SRAM and register files
+     - 0.12 um pairs every 5.4 um (10.8 um up to run 10), and every 2.4 um over the SRAM and register files
    * - M6
      - line pairs every 5.376 um (21 periods), drawn by script, which are the supply pins
      - 0.288 um pairs every 5.4 um outside the partitions

@@ -176,7 +176,9 @@ Exception queue
 ~~~~~~~~~~~~~~~
 
 A FIFO of eight 128-bit records (seven stored and the output register) with a valid/ready output. A record that finds
-it full is dropped and counted.
+it full is dropped and counted. A pushed record spends one cycle in an input register beside the queue and counts as
+stored from its push, so that the push need not reach the entries in the cycle it is decided; a record that finds the
+queue empty goes from that register to the output.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -198,6 +200,15 @@ bank 0 mirrored with its pins facing east and bank 1 with its pins facing west, 
 The south half holds the hash, the decoders, the compares and the two action macros, and the request and result logic
 runs along the south edge by the pins. The flow's documents (``doc/flow.rst``) derive the halos, budgets and power
 grid.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit f21b45c. Its last two changes came from the routed top's timing (``runs/``, top runs 9
+and 12): the exception queue keeps its head record as a net of its own, so that ``exq_ready`` ends in one multiplexer
+beside each output register, and it registers a pushed record at its input and counts it as queued, so that the
+push no longer crosses the north strip into the entry gates' early clock. From now on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 Outlines
 ~~~~~~~~

@@ -463,3 +463,175 @@ Project checks on the routed levels
      - skew 304.1 ps at SS in func over 22,509 pins, earliest 306.1 ps at the exception queue's write pointer and
        latest 610.2 ps in the miss arbiter; insertion 610.2 ps against 600; ``clk_cfg`` insertion 554.1 ps against
        710
+
+Runs 11 to 13: the tree balanced and repaired after global routing
+------------------------------------------------------------------
+
+Run 9's routed layout showed why its timing and slew failed at sign-off. The flow's clock report on
+``6_final`` (``make clock-report-top TOP_STAGE=6_final``, slow corner alone) had the groups' mean latencies at 460
+to 522 ps, where the tree stage had put them at 504 to 549 ps on placement estimates: long trunks read later in the
+estimate than on the routed wires. The exception queue's register tap was the earliest group (460 ps), so its
+output register captured ``exq_ready`` early. Three of the queue's registers (``u_exq.write_place``) sat on
+``clone_1_clock_registers_channel4``, a copy of the tap buffer that setup repair after the tree had made (RSZ-0049,
+8 clones) and that drove them around the tap's delay chain at 306 ps. Clock slew over the limit came from the leaves
+of the miss arbiter's gated trees, which lie up to 90 um wide along the partitions' north edge (202 ps at the slow
+corner on global-route parasitics). ``test_mode`` was unbuffered over 560 um.
+
+The flow now holds every clock buffer and inverter while timing is repaired, buffers ``test_mode`` at its port and
+repairs slew with its case lifted, splits clock leaves over 50 ps after the tree, and runs
+``flow/top_after_global_route.tcl`` after global routing: leaves over 55 ps are split, the groups balanced again on
+the global route's parasitics, and slew, setup and hold (to 5 ps, at most 5% of the cells) repaired there. The top's
+M5 straps stand every 5.4 um. The hook was first tried on run 9's tree (variant ``t9``): it split 24 leaves, moved
+180 delay stages to bring the group means to 482-503 ps against a target of 491 ps (register skew 69.6 ps at the slow
+corner, from 94.0), and left hold at -2.4 ps and setup at -42.9 ps, on ``exq_ready`` to the queue's output register.
+
+That path is in the RTL's structure: synthesis had merged the output register's enable into the queue's read
+multiplexer (an ``OA211`` with ``load_head`` on one input beside the entries, 120 um north of the register), so
+``exq_ready`` ran up to the entries and back. Commit 22a513f keeps the head record as a net of its own, and the enable
+now ends in one multiplexer beside each output register.
+
+Run 11 (the flow changes with the old RTL) was stopped at global routing for that RTL change. Run 12 (commit
+22a513f) then showed the next path in the queue: its entry gates missed setup by 260 ps after the tree and by 141.7
+ps after the repair at global routing. ``exq_push`` leaves the insertion's key compares at about 890 ps and crosses
+some 400 um of the north strip to the column, where the gates' clock arrives 175 ps before the registers'::
+
+    u_update.u_filter.key_match_q[8]$_DFF_P_/CLK    545.2
+    ... AND4, AND5, AND4, AND4, OR4, OR3            893.1   (exq_push)
+    place10912 ... place10907, 5 buffers           1352.5   (across the strip)
+    u_exq.g_entry[5].u_entry_gate.u_icg/ENA        1561.8   required 1301.8, slack -260.0 (after the tree)
+
+Commit f21b45c registers the push and the record at the queue's input. The arriving record counts as queued, so the
+eight places, ``exq_full`` and the output timing are unchanged, and a record that finds the queue empty goes to the
+output from the input register (bench and coverage pass). Run 12's global route also left one slew miss (605 ps at
+``place10898/A``) on a long net whose buffers setup repair had removed, so slew is repaired again after the timing
+repairs (commit 1a5a1fd). Run 12 left global routing with hold at +3.4 ps and was stopped there.
+
+Run 13 (commit 1a5a1fd, from synthesis) had three setup endpoints left after the repair at global routing, worst
+-120.7 ps on the divider's D pin: the divider is clocked at the root, some 475 ps ahead of the registers, and its
+synchronous reset came from ``u_reset.rst_q_n`` through the reset tree's buffers (152 and 119 ps stages). Run 13 was
+stopped at global routing. From commit a3581c7 the reset register stands beside the divider before the tree, and the
+gate before the divider's D pin takes the reset through an inverter of its own (``divider_reset``) from the
+register's QN. Run 14 took run 13's placement through the tree and global routing with that change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - flow's own timing, slow corner for setup (ps)
+     - run 12
+     - run 13
+     - run 14
+   * - after the tree: setup WNS / hold WNS
+     - -260.0 / -15.3
+     - -176.5 / -9.3
+     - -85.8 / -9.3
+   * - worst setup endpoint after the tree
+     - entry gate ENA
+     - divider D
+     - ``exq_valid`` D
+   * - global route, before its repair: setup / hold
+     - -166.4 / -60.0
+     - -269.6 / -65.2
+     - -145.3 / -58.1
+   * - after setup repair at global route
+     - -141.4 (11 endpoints)
+     - -120.7 (3)
+     - -61.6 (2)
+   * - leaving global route: setup / hold
+     - -141.7 / +3.4
+     - stopped
+     - -79.2 / -14.0
+   * - top register latency, slow, leaving global route
+     - 472.2-577.5
+     - 472.3-601.0
+     - 472.6-601.2
+
+Run 14's last setup misses at global routing are ``rst_n`` to ``exq_valid`` and to pipe 0's ``rst_n``. The
+exception queue clears ``exq_valid`` straight from the pin, as the specification requires, and the pin stands at the
+north edge's centre, about 630 um from the register at the die's south-east corner, with half the period as its
+budget. Hold repair at global routing stopped with RSZ-0064 at -14.6 ps on a scan input of the miss arbiter, after
+some 1,700 endpoints. The latest top registers (582-598 ps at the slow corner after the tree) are the queue's new
+input register: its 128 flops lie along the push's path across the strip, and repair buffered their clock leaves as
+long wires (``wire15243``, ``net15227``-``net15229``), which the hold on clock drivers does not prevent.
+
+Route, final stage and sign-off of run 14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14 routed globally with no overflow (12.7% of the resources; M2 17.5%, M4 17.5%, M6 16.7%, M7 1.1%) and in
+detail in 34 minutes on eight threads to 0 violations (795,245 um of wire, 695,148 vias). The global-route stage
+took 22 minutes, 20 of them in ``flow/top_after_global_route.tcl``. The flow's clock report on ``6_final``, slow
+corner alone, has the top's registers at 469.6 to 557.8 ps (88.2 ps) and 91.3 ps with the partitions' latest
+register, against 459.3 to 567.5 ps (108.3 ps) on run 9.
+
+``signoff run signoff/flu_top.toml --record -j 8`` on run 14 (sign-off 1.6d)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  placement    4 of 4 items passed, 48 s
+    FAIL  structure    6 of 7 items passed, 57 s
+    PASS  crossings    4 of 4 items passed, 73 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 280 s
+    OPEN  electrical   7 of 13 items passed, 294 s
+    PASS  corners      11 of 11 items passed, 294 s
+    OPEN  slack        28 of 36 items passed, 295 s
+    PASS  bench        13 of 13 items passed, 360 s
+    PASS  coverage     3 of 3 items passed, 368 s
+    PASS  power        3 of 3 items passed, 422 s
+    PASS  macros       15 of 15 items passed, 567 s
+    PASS  lvs          7 of 7 items passed, 608 s
+    PASS  exceptions   3 of 3 items passed, 775 s
+    PASS  constrained  19 of 19 items passed, 776 s
+    OPEN  clocks       14 of 16 items passed, 776 s
+    PASS  sdc          20 of 20 items passed, 778 s
+    PASS  routing      5 of 5 items passed, 943 s
+    PASS  gatesim      20 of 20 items passed, 956 s
+    FAIL  ir           2 of 3 items passed, 1014 s
+    PASS  mutants      2 of 2 items passed, 1243 s
+    (drc and rtl still running when this was written)
+
+IR drop passes with the M5 straps every 5.4 um (its figures are in the run's report; 2.55% and 2.34% on run 9); its third item only asks to
+remove the stale pending row. Structure passed once the 14 record bits were taken off its ``[[allow]]`` list (a
+separate ``--only structure`` run): the queue's input register now drives them, so they are no longer constant in the
+netlist. Setup misses on ``rst_n`` to ``exq_valid``, which the specification clears straight from the pin: the pin
+stands at the north edge's centre and the register at the die's south-east corner, about 630 um apart, with half the
+period as the pin's budget. Hold misses on scan inputs (5 endpoints at SS, 291 at FF in func, 519 in shift), where
+hold repair at global routing stopped with RSZ-0064. Clock slew misses on 16 pins of the queue's input register,
+whose leaves repair buffered as long wires.
+
+Project checks on run 14 (with partition run 6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - check
+     - result
+     - figures
+   * - ``make check-targets``
+     - pass
+     - partition utilization 53.8%; SLVT 0.4% (partition), 0.6% (top, 267 of 47,877 cells), 0.4% (block);
+       channels 9.996 um; aspect 3.07 to 1
+   * - ``make rule-report``
+     - fail (top)
+     - 0 reserved-track shapes, 0 padding faults, 333.4 um of trunk wire off M6 and M7 in 107 segments (1,457.6 um
+       on M6 and M7, 193.6 um of pin access)
+   * - ``make scan-shift``
+     - pass
+     - 16 top chains of 1,426 to 1,428 flops through all 16 partition chains, 0 bits wrong (755 s)
+   * - ``make four-state``
+     - pass
+     - no control output unknown after reset
+   * - ``make bumps-current``
+     - pass
+     - the committed bump file matches the floorplan
+   * - ``make flat-timing``
+     - fail
+     - func: setup -109.0 ps at SS, hold -34.7 ps at SS and -21.7 ps at FF; shift: hold -44.5 ps at SS and -55.1 ps
+       at FF, -7.4 ps and -6.2 ps on requests into pipes 2 and 3
+   * - ``make clock-skew``
+     - fail
+     - skew 125.4 ps at SS (471.0 ps in pipe 0 to 596.4 ps at the queue's input register) and 122.3 ps at FF,
+       against 304.1 ps on run 9; insertion 596.4 ps (600), ``clk_cfg`` 555.1 ps (710)

@@ -33,3 +33,15 @@ at the session's end, so it did not finish:
 The partition was rebuilt from the checkout alone with the same results as the run on the working tree, at three
 threads where run 6 used four. The top's route, the top's sign-off and the project's own checks were not reached, so
 ``make signoff`` has not yet run to its end.
+
+Third and fourth attempts (routed flow)
+---------------------------------------
+
+``make -j 2 signoff NUM_CORES=6 SIGNOFF_JOBS=6`` was started on a fresh clone with an empty ``HOME``.
+
+The third attempt (commit 22a513f, from 04:14) built the partition to GDS with its three views in 35 minutes and
+had started the partition's sign-off beside the top's placement, when a command meant to stop another run on the
+machine matched the clone's placement process by its path and stopped it (04:59, 45 minutes in). Its figures are
+not used.
+
+The fourth attempt (commit 1a5a1fd) started at 04:59 on a new clone.

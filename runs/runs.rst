@@ -210,7 +210,47 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - not run
      - as run 9
      - ``flu_top_clock_and_route.rst``
+   * - top route 11
+     - flu_top
+     - global route, stopped for an RTL change
+     - -43 after tree
+     - not read
+     - -6.5 after tree
+     - not run
+     - not run
+     - M5 straps every 5.4 um
+     - ``flu_top_clock_and_route.rst``
+   * - top route 12
+     - flu_top
+     - global route (commit 22a513f), stopped for an RTL change
+     - -141.7 at global route
+     - -1,164
+     - +3.4 at global route
+     - not read
+     - not run
+     - 36,595 synthesized cells
+     - ``flu_top_clock_and_route.rst``
+   * - top route 13
+     - flu_top
+     - global route (commit 1a5a1fd), stopped for the divider's reset
+     - -120.7 at global route repair
+     - -285
+     - -65.2 before repair
+     - not read
+     - not run
+     - as run 12
+     - ``flu_top_clock_and_route.rst``
+   * - top route 14
+     - flu_top
+     - GDS, full sign-off (flow of commit a3581c7)
+     - -116.1
+     - -2,754
+     - -31.2 (func), -55.1 (shift)
+     - 0
+     - 0 (router), sign-off drc see record
+     - 131,462 um2 with partitions, 69% util
+     - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7 and top row 9 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7 and top rows 9 and 14 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.

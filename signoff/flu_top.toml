@@ -40,8 +40,8 @@ lib = { slow = "build/flow/flu_pipe/base/abstract/flu_pipe_slow.lib", fast = "bu
 # Outputs fixed by the specification
 [[allow]]
 what = "constant_output"
-names = ["exq_data[114]", "exq_data[115]", "exq_data[116]", "exq_data[117]", "exq_data[118]", "exq_data[119]", "exq_data[120]", "exq_data[121]", "exq_data[122]", "exq_data[123]", "exq_data[124]", "exq_data[125]", "exq_data[126]", "exq_data[127]", "s_axi_bresp", "s_axi_rresp"]
-reason = "the exception record's reason field has one value (0, no free way) and bits 127:116 are zero; every AXI4-Lite response is OKAY"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
 
 # Inputs that the specification ignores
 [[allow]]

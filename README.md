@@ -8,22 +8,22 @@ the VF's default action, ages idle entries over 8-bit stamps, and queues keys th
 implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pipe`, placed four times) and a top level
 (`flu_top`), with 43 SRAM macros.
 
-![flu_top routed: the four partitions in a row, the top's logic in the middle of the north strip and the exception queue in the column east of pipe 3](doc/images/flu_top_routed.png)
+![flu_top routed: the four partitions in a row, the top's logic in the north strip and the exception queue's output side in the column east of pipe 3](doc/images/flu_top_routed.png)
 
-The picture is the routed top (top run 9, `build/flow/results/asap7/flu_top/base/6_final.odb`), drawn by
+The picture is the routed top (top run 14, `build/flow/results/asap7/flu_top/base/6_final.odb`), drawn by
 `scripts/draw_layout.py`. Partitions and macros are blue, standard cells red by density (fill, tap and end cells
 left out). `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. Both levels are routed to GDS at full size. The
-partition `flu_pipe` (run 6) passes 25 of its sign-off checks and, with the present constraints, misses hold by
-0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 9, commit 36052fc, with
-partition run 6) is routed with no router violations on the 72 um north strip; no full sign-off of it has finished yet:
-the last run had passed 22 checks (structure, equivalence, gate simulation, mutants, LVS, routing among them) and
-failed setup and hold, slew, clock slew and IR drop when the session ended, with `rtl` and `drc` still running. The
-misses are listed in `signoff/pending`, and no routed repair or ECO has been run on the top yet. Figures name their run; the records are in `runs/`. SRAM timing rests
-on typical-only views, so it is an estimate.
+The design is **not signed off**. The RTL is frozen at commit f21b45c (`doc/plan.rst`). Both levels are routed to
+GDS at full size, and each has had a full `signoff run`. The partition `flu_pipe` (run 6) passes 25 of its checks
+and misses hold by 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 14,
+flow of commit a3581c7 with partition run 6) routes with no overflow and no router violations; its full sign-off
+had passed 20 checks when this was written, with `drc` and `rtl` still running: `slack`, `electrical` and `clocks` are open, and `structure` and `ir` failed only on a stale `[[allow]]` list and a stale pending row, both since corrected. It misses setup on `rst_n` to the exception queue's valid register, hold on scan inputs, slew on
+long nets and clock slew on the queue's input register. The misses are listed in `signoff/pending`, and no ECO has
+been run on the routed top. Figures name their run; the records are in `runs/`. SRAM timing rests on typical-only
+views, so it is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -37,35 +37,37 @@ on typical-only views, so it is an estimate.
 | clock skew and port skew, `flu_pipe` | 100 ps; port registers within 50 ps | 50 ps; 32 ps | partition run 6 sign-off |
 | static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 1.12% VDD, 1.02% VSS (open) | partition run 6 sign-off |
 | DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 65 of 324 DRC windows) | partition run 6 sign-off |
-| setup and hold, `flu_top`, routed | 0 or better | -130.8 ps setup at SS (`exq_ready`), hold -35.5 ps at FF and -77.4 ps in shift (open) | top run 9 sign-off |
-| slew, `flu_top` | 320 ps | 306 pins over at SS, worst 689 ps (open) | top run 9 sign-off |
-| router violations, `flu_top` | 0 | 0 (784,893 um of wire) | top run 9 |
-| static IR drop, `flu_top` | 2.2% | 2.55% VDD, 2.34% VSS at a clock buffer in the north strip (open) | top run 9, third sign-off run |
-| clock slew, `flu_top` | 60 ps at TT on clock pins | 74 pins over, worst 203.7 ps (open) | top run 9, third sign-off run |
-| rule report | zero faults | partition clean; top 196 um of trunk wire off M6-M7 (open) | `make rule-report` |
-| scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists |
-| four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists |
+| setup WNS, `flu_top`, routed | 0 or better | -116.1 ps at SS, -29.2 ps at TT, on `rst_n` to `exq_valid` (open) | top run 14 sign-off |
+| hold WNS, `flu_top`, routed | 0 or better | -31.2 ps at FF in func, -55.1 ps in shift, scan inputs (open) | top run 14 sign-off |
+| slew, `flu_top` | 320 ps | 277 pins over at SS, worst 460 ps (open) | top run 14 sign-off |
+| clock slew, `flu_top` | 60 ps at TT on clock pins | 16 of 9,629 pins over, worst 100.8 ps (open) | top run 14 sign-off |
+| static IR drop, `flu_top` | 2.2% | passes (M5 straps every 5.4 um; 2.55% on run 9) | top run 14 sign-off |
+| router violations, `flu_top` | 0 | 0 (795,245 um of wire, 0 global-route overflow) | top run 14 |
+| DRC and LVS, `flu_top` | clean | LVS passes; DRC still running when this was written | top run 14 sign-off |
+| rule report | zero faults | partition clean; top 333 um of trunk wire off M6-M7 (open) | `make rule-report` on top run 14 |
+| scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists (top run 14) |
+| four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists (top run 14) |
 | partition utilization | 53% | 53.8% | `make check-targets` |
 | channels between partitions | 12 um or less | 10.0 um | `make check-targets` |
 | die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` |
-| SLVT share | at most 28% of cells | 0.7% of the block | `make check-targets` |
-| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 304 ps skew, 610 ps insertion at SS (open); 554 ps through the divider | `make clock-skew` on top run 9 and partition run 6 |
-| setup and hold, flat | met | -106.3 ps setup at SS, -47.9 ps hold at SS and -35.5 ps at FF in func (open) | `make flat-timing` |
+| SLVT share | at most 28% of cells | 0.4% of the block (top 0.6%, 267 of 47,877 cells) | `make check-targets` on top run 14 |
+| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 125.4 ps skew at SS (open); 596.4 ps insertion; 555.1 ps through the divider | `make clock-skew` on top run 14 and partition run 6 |
+| setup and hold, flat | met | -109.0 ps setup at SS, -34.7 ps hold at SS and -21.7 ps at FF in func, -55.1 ps in shift (open) | `make flat-timing` on top run 14 |
 | cells, `flu_pipe` | 25,000 planned | 22,004 placed (19,358 synthesized) | partition run 6 |
-| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 45,396 routed (36,497 synthesized, open) | top run 9 |
+| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 47,877 routed (36,595 synthesized, open) | top run 14 |
 
 What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`,
 including the review of the taller north strip), the protocol model check (`make model`), the reference model
-(`model/`), the full RTL, the testbench with coverage and mutants above their bars at both levels, the constraints,
-both levels routed to GDS with the partition's views for the top, the scan chains and the four-state simulation on
-the final netlists, and the block targets.
+(`model/`), the full RTL (frozen), the testbench with coverage and mutants above their bars at both levels, the
+constraints, both levels routed to GDS with the partition's views for the top, the top's IR drop with M5 straps
+every 5.4 um, the scan chains and the four-state simulation on the final netlists, and the block targets.
 
-What is open is listed in `signoff/pending` with its figure: the top's timing and slew, flat timing and flat clock
-skew, the rest of the top's sign-off, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers,
-the top's size and the exception queue's column. RTL freeze is not declared, because the top's worst path
-(`exq_ready` to the exception queue's output register) may need a change to the queue's read structure. The ECO stage
-(`flow/eco.tcl`) has not been run to its end. `make signoff` was started from a clean clone once, before the top was
-routed; its record is in `runs/make_signoff.rst`.
+What is open is listed in `signoff/pending` with its figure: the top's setup (the exception queue's valid, which the
+specification clears straight from `rst_n`, 630 um from the pin), hold on scan inputs, slew and clock slew, flat
+timing and flat clock skew, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers, the
+top's size and the exception queue's column. An ECO stage on the routed top (`flow/eco.tcl`) has not been run to its
+end. `make -j 2 signoff` was run from a clean clone at commit 1a5a1fd (one commit before the divider's reset fix);
+it was still running when this was written (`runs/make_signoff.rst`).
 
 ## Tools
 
