@@ -590,7 +590,8 @@ register, against 459.3 to 567.5 ps (108.3 ps) on run 9.
     PASS  gatesim      20 of 20 items passed, 956 s
     FAIL  ir           2 of 3 items passed, 1014 s
     PASS  mutants      2 of 2 items passed, 1243 s
-    (drc and rtl still running when this was written)
+    (stopped here: the kernel's out-of-memory killer ended the run during drc, at 96 of 385 windows, while a
+    second top sign-off ran beside it; rtl had not reported)
 
 IR drop passes with the M5 straps every 5.4 um (its figures are in the run's report; 2.55% and 2.34% on run 9); its third item only asks to
 remove the stale pending row. Structure passed once the 14 record bits were taken off its ``[[allow]]`` list (a

@@ -44,4 +44,43 @@ had started the partition's sign-off beside the top's placement, when a command 
 machine matched the clone's placement process by its path and stopped it (04:59, 45 minutes in). Its figures are
 not used.
 
-The fourth attempt (commit 1a5a1fd) started at 04:59 on a new clone.
+The fourth attempt (commit 1a5a1fd, one commit before the divider's reset fix) started at 04:59:15 on a new clone
+and ran every step up to the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - finished at
+     - outcome
+   * - partition synthesis to GDS, three views
+     - 05:36 (37 min)
+     - built
+   * - partition ``signoff run --record``, beside the top's flow
+     - 05:49
+     - ``SIGNOFF OPEN flu_pipe``: 24 passed; open ir (1.1167% and 1.0181%, as run 6) and slack (hold -0.2 ps at FF
+       on ``upd_data[33]``, 1 endpoint)
+   * - top synthesis, floorplan, placement, clock tree
+     - 05:56
+     - built
+   * - top global route with the repair hook
+     - 06:20 (24 min)
+     - 0 overflow
+   * - top detailed route
+     - 07:00 (41 min)
+     - 0 violations
+   * - top final stage and GDS
+     - 07:09
+     - built
+   * - top ``signoff run --record``
+     - stopped at about 07:25
+     - structure failed on the allow list corrected later (14 record bits no longer constant), slack open (setup
+       -129.6 ps at SS on the reset register to the divider, the path that commit a3581c7 mends; hold -39.3 ps at
+       FF in func and -64.3 ps in shift), electrical open (241 pins at SS); 8 other checks had passed
+
+The top's sign-off and the sign-off of the working tree's run 14, started twenty minutes earlier, each grew past 20
+GB, and the kernel's out-of-memory killer stopped both (``Out of memory: Killed process ... (python3)``). The clone's
+own checks had started and were stopped at 07:27, so that the working tree's sign-off could run again alone. The
+flow rebuilt both levels from the clone alone in 2 hours 10 minutes on six threads; ``make signoff`` has still not
+run to its end, because two top sign-offs do not fit in the machine's 47 GB together.

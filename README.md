@@ -17,10 +17,12 @@ left out). `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit f21b45c (`doc/plan.rst`). Both levels are routed to
-GDS at full size, and each has had a full `signoff run`. The partition `flu_pipe` (run 6) passes 25 of its checks
+GDS at full size. The partition `flu_pipe` (run 6) passes 25 of its checks
 and misses hold by 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 14,
-flow of commit a3581c7 with partition run 6) routes with no overflow and no router violations; its full sign-off
-had passed 20 checks when this was written, with `drc` and `rtl` still running: `slack`, `electrical` and `clocks` are open, and `structure` and `ir` failed only on a stale `[[allow]]` list and a stale pending row, both since corrected. It misses setup on `rst_n` to the exception queue's valid register, hold on scan inputs, slew on
+flow of commit a3581c7 with partition run 6) routes with no overflow and no router violations; its first full sign-off
+passed 20 checks and was stopped by the machine's out-of-memory killer during `drc`, with `rtl` not yet reported:
+`slack`, `electrical` and `clocks` are open, and `structure` and `ir` failed only on a stale `[[allow]]` list and a
+stale pending row, both since corrected. A second full sign-off of run 14 was running when this was written. It misses setup on `rst_n` to the exception queue's valid register, hold on scan inputs, slew on
 long nets and clock slew on the queue's input register. The misses are listed in `signoff/pending`, and no ECO has
 been run on the routed top. Figures name their run; the records are in `runs/`. SRAM timing rests on typical-only
 views, so it is an estimate.
@@ -67,7 +69,7 @@ specification clears straight from `rst_n`, 630 um from the pin), hold on scan i
 timing and flat clock skew, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers, the
 top's size and the exception queue's column. An ECO stage on the routed top (`flow/eco.tcl`) has not been run to its
 end. `make -j 2 signoff` was run from a clean clone at commit 1a5a1fd (one commit before the divider's reset fix);
-it was still running when this was written (`runs/make_signoff.rst`).
+it rebuilt both levels to GDS from the clone alone in 2 hours 10 minutes on six threads and gave the partition's sign-off (OPEN), but its top sign-off was stopped by the out-of-memory killer when a second top sign-off ran beside it, so `make signoff` has not yet run to its end (`runs/make_signoff.rst`).
 
 ## Tools
 
