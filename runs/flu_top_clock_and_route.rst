@@ -563,38 +563,50 @@ took 22 minutes, 20 of them in ``flow/top_after_global_route.tcl``. The flow's c
 corner alone, has the top's registers at 469.6 to 557.8 ps (88.2 ps) and 91.3 ps with the partitions' latest
 register, against 459.3 to 567.5 ps (108.3 ps) on run 9.
 
-``signoff run signoff/flu_top.toml --record -j 8`` on run 14 (sign-off 1.6d)::
+The first ``signoff run signoff/flu_top.toml --record -j 8`` on run 14 passed 20 checks and was stopped by the
+kernel's out-of-memory killer during drc (96 of 385 windows), while a second top sign-off ran beside it. Run alone
+with ``-j 14`` (08:07, 1,617 s), the full sign-off of run 14 (sign-off 1.6d) gave::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 24 s
-    PASS  placement    4 of 4 items passed, 48 s
-    FAIL  structure    6 of 7 items passed, 57 s
-    PASS  crossings    4 of 4 items passed, 73 s
-    PASS  design       14 of 14 items passed, 82 s
-    PASS  grid         7 of 7 items passed, 111 s
-    PASS  equiv        6 of 6 items passed, 118 s
-    PASS  parasitics   3 of 3 items passed, 280 s
-    OPEN  electrical   7 of 13 items passed, 294 s
-    PASS  corners      11 of 11 items passed, 294 s
-    OPEN  slack        28 of 36 items passed, 295 s
-    PASS  bench        13 of 13 items passed, 360 s
-    PASS  coverage     3 of 3 items passed, 368 s
-    PASS  power        3 of 3 items passed, 422 s
-    PASS  macros       15 of 15 items passed, 567 s
-    PASS  lvs          7 of 7 items passed, 608 s
-    PASS  exceptions   3 of 3 items passed, 775 s
-    PASS  constrained  19 of 19 items passed, 776 s
-    OPEN  clocks       14 of 16 items passed, 776 s
-    PASS  sdc          20 of 20 items passed, 778 s
-    PASS  routing      5 of 5 items passed, 943 s
-    PASS  gatesim      20 of 20 items passed, 956 s
-    FAIL  ir           2 of 3 items passed, 1014 s
-    PASS  mutants      2 of 2 items passed, 1243 s
-    (stopped here: the kernel's out-of-memory killer ended the run during drc, at 96 of 385 windows, while a
-    second top sign-off ran beside it; rtl had not reported)
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  crossings    4 of 4 items passed, 62 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  grid         7 of 7 items passed, 99 s
+    PASS  bench        13 of 13 items passed, 111 s
+    PASS  coverage     3 of 3 items passed, 131 s
+    PASS  macros       15 of 15 items passed, 172 s
+    PASS  parasitics   3 of 3 items passed, 246 s
+    OPEN  electrical   7 of 13 items passed, 258 s
+    OPEN  slack        28 of 36 items passed, 263 s
+    PASS  corners      11 of 11 items passed, 263 s
+    PASS  gatesim      20 of 20 items passed, 352 s
+    PASS  power        3 of 3 items passed, 353 s
+    PASS  mutants      2 of 2 items passed, 477 s
+    PASS  exceptions   3 of 3 items passed, 637 s
+    OPEN  clocks       14 of 16 items passed, 638 s
+    PASS  constrained  19 of 19 items passed, 638 s
+    PASS  sdc          20 of 20 items passed, 642 s
+    PASS  ir           2 of 2 items passed, 791 s
+    PASS  lvs          7 of 7 items passed, 926 s
+    PASS  routing      5 of 5 items passed, 1206 s
+    FAIL  rtl          5 of 6 items passed, 1496 s
+    FAIL  drc          3 of 4 items passed, 1617 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL flu_top (not signed off): 23 passed; failed: rtl, drc, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-IR drop passes with the M5 straps every 5.4 um (its figures are in the run's report; 2.55% and 2.34% on run 9); its third item only asks to
-remove the stale pending row. Structure passed once the 14 record bits were taken off its ``[[allow]]`` list (a
+The drc failure is 76 markers of V7.M7.EN.1 (V7 enclosure by M7) along y = 246.66 um at the north edge; run 9's
+sign-off never reached drc, so whether earlier layouts had them is not known. The rtl failure is the aging activity
+map: 512 of 9,778 registers whose next states differ from the RTL and 384 final registers of the map without a
+partner, while equiv (synthesis to layout), gatesim and the bench pass; its cause has not been found. levels fails
+because the partition's own sign-off of its GDS is OPEN (ir and slack).
+
+IR drop passes with the M5 straps every 5.4 um: 1.467% on VDD and 1.457% on VSS at the stamp SRAM
+``u_aging.u_stamp0`` (2.55% and 2.34% on run 9); in the first run its third item only asked to remove the stale
+pending row. Structure passed once the 14 record bits were taken off its ``[[allow]]`` list (a
 separate ``--only structure`` run): the queue's input register now drives them, so they are no longer constant in the
 netlist. Setup misses on ``rst_n`` to ``exq_valid``, which the specification clears straight from the pin: the pin
 stands at the north edge's centre and the register at the die's south-east corner, about 630 um apart, with half the

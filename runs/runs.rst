@@ -242,12 +242,12 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - ``flu_top_clock_and_route.rst``
    * - top route 14
      - flu_top
-     - GDS, full sign-off (flow of commit a3581c7)
+     - GDS, full sign-off FAIL (flow of commit a3581c7)
      - -116.1
      - -2,754
      - -31.2 (func), -55.1 (shift)
      - 0
-     - 0 (router), sign-off drc see record
+     - 0 (router); 76 V7.M7.EN.1 markers at sign-off
      - 131,462 um2 with partitions, 69% util
      - ``flu_top_clock_and_route.rst``
 

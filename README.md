@@ -17,15 +17,14 @@ left out). `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit f21b45c (`doc/plan.rst`). Both levels are routed to
-GDS at full size. The partition `flu_pipe` (run 6) passes 25 of its checks
+GDS at full size, and each has had a full `signoff run`. The partition `flu_pipe` (run 6) passes 25 of its checks
 and misses hold by 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 14,
-flow of commit a3581c7 with partition run 6) routes with no overflow and no router violations; its first full sign-off
-passed 20 checks and was stopped by the machine's out-of-memory killer during `drc`, with `rtl` not yet reported:
-`slack`, `electrical` and `clocks` are open, and `structure` and `ir` failed only on a stale `[[allow]]` list and a
-stale pending row, both since corrected. A second full sign-off of run 14 was running when this was written. It misses setup on `rst_n` to the exception queue's valid register, hold on scan inputs, slew on
-long nets and clock slew on the queue's input register. The misses are listed in `signoff/pending`, and no ECO has
-been run on the routed top. Figures name their run; the records are in `runs/`. SRAM timing rests on typical-only
-views, so it is an estimate.
+flow of commit a3581c7 with partition run 6) routes with no overflow and no router violations. Its full sign-off
+says `SIGNOFF FAIL`: 23 checks pass (IR drop, LVS, routing, equivalence, gate simulation, mutants, structure among
+them); `slack`, `electrical` and `clocks` are open; `drc` fails on 76 via-enclosure markers at the north edge, `rtl`
+on the aging activity map's registers (cause not found) and `levels` because the partition's own sign-off is open.
+The misses are listed in `signoff/pending`, and no ECO has been run on the routed top. Figures name their run; the
+records are in `runs/`. SRAM timing rests on typical-only views, so it is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -43,9 +42,9 @@ views, so it is an estimate.
 | hold WNS, `flu_top`, routed | 0 or better | -31.2 ps at FF in func, -55.1 ps in shift, scan inputs (open) | top run 14 sign-off |
 | slew, `flu_top` | 320 ps | 277 pins over at SS, worst 460 ps (open) | top run 14 sign-off |
 | clock slew, `flu_top` | 60 ps at TT on clock pins | 16 of 9,629 pins over, worst 100.8 ps (open) | top run 14 sign-off |
-| static IR drop, `flu_top` | 2.2% | passes (M5 straps every 5.4 um; 2.55% on run 9) | top run 14 sign-off |
+| static IR drop, `flu_top` | 2.2% | 1.47% VDD, 1.46% VSS (2.55% on run 9) | top run 14 sign-off |
 | router violations, `flu_top` | 0 | 0 (795,245 um of wire, 0 global-route overflow) | top run 14 |
-| DRC and LVS, `flu_top` | clean | LVS passes; DRC still running when this was written | top run 14 sign-off |
+| DRC and LVS, `flu_top` | clean | LVS passes; DRC 76 markers of V7.M7.EN.1 at the north edge (open) | top run 14 sign-off |
 | rule report | zero faults | partition clean; top 333 um of trunk wire off M6-M7 (open) | `make rule-report` on top run 14 |
 | scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists (top run 14) |
 | four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists (top run 14) |
@@ -64,7 +63,8 @@ including the review of the taller north strip), the protocol model check (`make
 constraints, both levels routed to GDS with the partition's views for the top, the top's IR drop with M5 straps
 every 5.4 um, the scan chains and the four-state simulation on the final netlists, and the block targets.
 
-What is open is listed in `signoff/pending` with its figure: the top's setup (the exception queue's valid, which the
+What is open is listed in `signoff/pending` with its figure: the top's DRC markers and its RTL comparison of the
+aging activity map, the top's setup (the exception queue's valid, which the
 specification clears straight from `rst_n`, 630 um from the pin), hold on scan inputs, slew and clock slew, flat
 timing and flat clock skew, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers, the
 top's size and the exception queue's column. An ECO stage on the routed top (`flow/eco.tcl`) has not been run to its
