@@ -601,8 +601,11 @@ with ``-j 14`` (08:07, 1,617 s), the full sign-off of run 14 (sign-off 1.6d) gav
 The drc failure is 76 markers of V7.M7.EN.1 (V7 enclosure by M7) along y = 246.66 um at the north edge; run 9's
 sign-off never reached drc, so whether earlier layouts had them is not known. The rtl failure is the aging activity
 map: 512 of 9,778 registers whose next states differ from the RTL and 384 final registers of the map without a
-partner, while equiv (synthesis to layout), gatesim and the bench pass; its cause has not been found. levels fails
-because the partition's own sign-off of its GDS is OPEN (ir and slack).
+partner, while equiv (synthesis to layout), gatesim and the bench pass; its cause has not been found. levels failed
+because no sign-off of the partition's GDS stood under ``build/signoff/flu_pipe``. After a full
+``signoff run signoff/flu_pipe.toml --record`` of partition run 6 at commit 5513885 (``SIGNOFF OPEN flu_pipe``, 25
+passed; hold -0.5 ps at FF on ``upd_data[108]``, 2 endpoints; IR 1.1169% and 1.0184%), ``--only levels`` at the top
+reports OPEN (the partition's run says OPEN), under its pending row.
 
 IR drop passes with the M5 straps every 5.4 um: 1.467% on VDD and 1.457% on VSS at the stamp SRAM
 ``u_aging.u_stamp0`` (2.55% and 2.34% on run 9); in the first run its third item only asked to remove the stale

@@ -7,7 +7,7 @@ flu_pipe,core_area_um2,29867.7
 flu_pipe,die_area_um2,30619
 flu_pipe,excepted_endpoints,0
 flu_pipe,exceptions,2
-flu_pipe,hold_slack_ns,-0.014674
+flu_pipe,hold_slack_ns,-0.000536
 flu_pipe,period_ns,1
 flu_pipe,power_mw,97.0215
 flu_pipe,setup_slack_ns,0.015042

@@ -17,12 +17,13 @@ left out). `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit f21b45c (`doc/plan.rst`). Both levels are routed to
-GDS at full size, and each has had a full `signoff run`. The partition `flu_pipe` (run 6) passes 25 of its checks
-and misses hold by 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 14,
+GDS at full size, and each has had a full `signoff run`. The partition `flu_pipe` (run 6, signed off again in full at commit 5513885) passes 25
+of its checks and misses hold by 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 14,
 flow of commit a3581c7 with partition run 6) routes with no overflow and no router violations. Its full sign-off
 says `SIGNOFF FAIL`: 23 checks pass (IR drop, LVS, routing, equivalence, gate simulation, mutants, structure among
 them); `slack`, `electrical` and `clocks` are open; `drc` fails on 76 via-enclosure markers at the north edge, `rtl`
-on the aging activity map's registers (cause not found) and `levels` because the partition's own sign-off is open.
+on the aging activity map's registers (cause not found) and `levels` because no partition sign-off stood beside it
+(after a new full sign-off of partition run 6, which says OPEN, `levels` is open).
 The misses are listed in `signoff/pending`, and no ECO has been run on the routed top. Figures name their run; the
 records are in `runs/`. SRAM timing rests on typical-only views, so it is an estimate.
 
