@@ -78,7 +78,7 @@ route-top: grt-top
 final-pipe: route-pipe
 	$(ORFS_PIPE) finish
 
-final-top: route-top
+final-top: eco-top
 	$(ORFS_TOP) finish
 
 # Partition views for the top, from the routed partition (ABSTRACT_STAGE=3_place gives early estimates)
@@ -278,6 +278,7 @@ clock-skew-bad: $(CHECKS)/flat_bad/sessions.done
 
 # Timing ECO on each routed level, ahead of the final stage
 # The repair runs on extracted parasitics of the routed layout, and only where 5_route.odb is newer than its result.
+# The top's final stage starts from it; the partition's does not, since its routed timing needs no repair.
 .PHONY: eco-pipe eco-top
 eco-pipe: route-pipe
 	if [ ! $(PIPE_RESULTS)/5_4_eco.odb -nt $(PIPE_RESULTS)/5_2_route.odb ]; then \

@@ -2,10 +2,27 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# The flow's own stages set the cells kept out each time; without them the first trial on run 14 repaired long wires
+# with HB1xp67 hold cells (230 ps of delay and 566 ps of slew on one net) and setup got worse by 109 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(FLU_SDC)
 source $::env(FLU_ROOT)/flow/scan_timing.tcl
 set_propagated_clock [all_clocks]
+
+# Give each net that shares its name with an instance a name of its own
+# The parasitics file maps both to one name, and the reader then takes the net's inner nodes (NET:N) for pins of the
+# instance (STA-1652), so such nets lost their wires: 1,000 warnings on run 14's routed top, on clock delay chains.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from instances"
 
 # Extract the routed wires and read them for each corner
 # One read without a corner leaves the fast corner's hold a few ps away from sign-off's.
@@ -31,7 +48,6 @@ proc net_footprint {net} {
     }
     return [lsort $pins]
 }
-set block [ord::get_db_block]
 set before [dict create]
 set before_cells [dict create]
 foreach inst [$block getInsts] {
@@ -43,15 +59,28 @@ foreach net [$block getNets] {
 }
 
 # Repair on the routed parasitics, with the level's routing layers and adjustments
-# Slew and capacitance are left alone: sign-off found none over, and a buffer on an output port's net broke that
-# net's connectivity in detailed routing on the first trial.
+# The partition's slew and capacitance are left alone: its sign-off found none over, and a buffer on an output
+# port's net broke that net's connectivity in detailed routing on the first trial. The top repairs them first, since
+# its repair after global routing judged them on global-route parasitics and run 14 routed with 277 pins over the
+# slew limit at the slow corner. Its clock buffers are held, as in that repair.
 # Every cell that stands before the repair is locked while the new ones are legalized, so that only new and resized
 # cells move and the routed wires of all other nets stay valid.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+set top [expr {$::env(FLU_LEVEL) eq "top"}]
+if {$top} {
+    source $::env(FLU_ROOT)/flow/top_clock.tcl
+    hold_clock_tree 1
+    repair_design_free
+}
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+    puts "eco: hold repair stopped, $message"
+}
+if {$top} {
+    repair_design_free
+}
 
 # Delay the endpoints that the hold repair left
 # The repair gave up on the partition's reset register (RSZ-0064) and spent its buffers elsewhere. A chain of small
@@ -89,6 +118,9 @@ source $::env(FLU_ROOT)/flow/before_legalize.tcl
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+if {$top} {
+    hold_clock_tree 0
 }
 check_placement -verbose
 puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] others"

@@ -224,6 +224,31 @@ if {$divided_driver ne "" && [string match INV* [[$divided_driver getMaster] get
     error "clock: the mux's divided input is not driven by an inverter"
 }
 
+# Delay the clock mux's shift leg by about the divider's clock-to-output
+# In shift the mux passes clk itself, past the divider flop and the inverter after it, so the configuration registers
+# were clocked 72 ps (slow) and 34 ps (fast) earlier than in func. In run 14, 519 endpoints missed hold in shift, by
+# up to 55 ps at the fast corner, most of them scan inputs of clk registers fed from configuration registers. Four x2
+# buffers, about 80 ps slow and 38 ps fast, stand in for the flop and the inverter. In func the leg is off, and the
+# tree's balance, which is timed in func, does not see them.
+set shift_leg ""
+foreach iterm [[$block findNet clock_divider] getITerms] {
+    if {[$iterm getInst] eq $mux && [$iterm getIoType] eq "INPUT"} {
+        set shift_leg $iterm
+    }
+}
+if {$shift_leg eq ""} {
+    error "clock: the clock mux's shift leg is not on the divider's clock"
+}
+$shift_leg disconnect
+set net [$block findNet clock_divider]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set stage 0} {$stage < 4} {incr stage} {
+    set net [clock_buffer clock_shift_delay_$stage $delay_master [expr {$root_x + 2 + 0.5 * $stage}] \
+        [expr {$root_y - 2}] $net]
+}
+$shift_leg connect $net
+puts "clock: shift leg [$mux getName]/[[$shift_leg getMTerm] getName] delayed by 4 stages"
+
 # Feed the divider's reset straight from the reset register
 # The divider is clocked at the root, some 475 ps ahead of the registers around it, so its synchronous reset has
 # about 420 ps from the reset register. Behind the reset tree's buffers it missed setup by 177 ps after the tree in

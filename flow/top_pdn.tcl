@@ -38,7 +38,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts 80 nm apart along the strap, since pdngen's default pitch of 34 nm breaks the via spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
+# At most 19 rows of M7 to M8 cuts under each M8 strap, centred: pdngen ends every M7 strap at the far edge of the
+# last M8 strap it meets, and a full array of 21 rows left the outermost cut 4 nm inside the strap's end, below the
+# 11 nm line-end enclosure (76 V7.M7.EN.1 markers along the north edge in run 14). 19 rows leave 82 nm.
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 19
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM and register file grid

@@ -17,6 +17,7 @@ export FLU_TYPICAL_BLOCK_LIBS = $(FLU_ABSTRACT_DIR)/flu_pipe_typical.lib
 # Its RTL stays out, because the front end would give the instances parameters that the cell lacks. The partition's
 # units are still read with the rest of the RTL, so synthesis also gets the views of their SRAMs.
 export VERILOG_FILES := $(filter-out %/flu_pipe.sv,$(VERILOG_FILES))
+export SYNTH_CANONICALIZE_TCL = $(FLU_ROOT)/flow/top_synth_memories.tcl
 export ADDITIONAL_LIBS += $(FLU_KIT_LIB)/fakeram_256x128.lib $(FLU_KIT_LIB)/fakeram_256x64.lib
 
 # Constraints
@@ -56,6 +57,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/top_before_global_route.tcl
 # stage did, so it is skipped. The hook after global routing balances the tree again and repairs slew, setup and
 # bounded hold on the global route's parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Route the most critical nets on the upper, less resistive layers
+# In run 14 the 630 um path from rst_n to the exception queue's valid register missed setup by 116 ps at the slow
+# corner; one of its repeaters drove 102 um of wire, nearly all of it on M2, in 138 ps.
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 2
 export POST_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/top_after_global_route.tcl
 
 # Final report and layout
