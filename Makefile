@@ -78,17 +78,25 @@ route-top: grt-top
 final-pipe: route-pipe
 	$(ORFS_PIPE) finish
 
-final-top: eco-top
+final-top: route-top
 	$(ORFS_TOP) finish
 
 # Partition views for the top, from the routed partition (ABSTRACT_STAGE=3_place gives early estimates)
+# They are written again only when the partition's database is newer than the stamp of the last writing, because
+# the top's synthesis reads them and starts again whenever they are newer than its result: a second make signoff
+# in a clone rebuilt the whole top that way.
 ABSTRACT_STAGE ?= 6_final
+ABSTRACT_STAMP = $(ABSTRACT)/written_from_$(ABSTRACT_STAGE)
 abstract-pipe: $(if $(filter 6_final,$(ABSTRACT_STAGE)),final-pipe,place-pipe)
+	if [ -f $(ABSTRACT_STAMP) ] && [ $(ABSTRACT_STAMP) -nt $(PIPE_RESULTS)/$(ABSTRACT_STAGE).odb ]; then \
+	    echo "abstract-pipe: the views of $(ABSTRACT_STAGE) are current"; exit 0; fi; \
+	rm -f $(ABSTRACT)/written_from_*; \
 	for corner in slow fast typical; do \
 	    $(ORFS_PIPE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	        CORNERS=$$corner FLU_OUT=$(ABSTRACT) FLU_STAGE=$(ABSTRACT_STAGE) || exit 1; \
 	    test -s $(ABSTRACT)/flu_pipe_$$corner.lib || exit 1; \
-	done
+	done; \
+	touch $(ABSTRACT_STAMP)
 
 # Continuous integration
 ci-pipe: floorplan-pipe
@@ -278,7 +286,9 @@ clock-skew-bad: $(CHECKS)/flat_bad/sessions.done
 
 # Timing ECO on each routed level, ahead of the final stage
 # The repair runs on extracted parasitics of the routed layout, and only where 5_route.odb is newer than its result.
-# The top's final stage starts from it; the partition's does not, since its routed timing needs no repair.
+# Neither level's final stage starts from it yet: on top run 15 it brought setup to -5.4 ps and hold to -8.8 ps, but
+# its second detailed route left some 60,000 via-wire-via zigzags, and sign-off's routing check then found 46,452
+# violations (min area, corner spacing) and 11 wires missing from the GDS.
 .PHONY: eco-pipe eco-top
 eco-pipe: route-pipe
 	if [ ! $(PIPE_RESULTS)/5_4_eco.odb -nt $(PIPE_RESULTS)/5_2_route.odb ]; then \

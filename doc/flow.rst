@@ -35,8 +35,8 @@ that stage and the ones after it.
    * - ``make synth-top`` to ``final-top``
      - the same stages for ``flu_top``, on the partition's abstract
    * - ``make eco-pipe``, ``eco-top``
-     - a repair round on the routed layout's extracted parasitics (``flow/eco.tcl``), not yet part of the final
-       stage because its first trial crashed in detailed route
+     - a repair round on the routed layout's extracted parasitics (``flow/eco.tcl``); no final stage starts from
+       it yet, because its second detailed route leaves via zigzags that fail sign-off's routing check (top run 15)
    * - ``make ci-pipe``
      - runs ``flu_pipe`` through global placement and the placement checks (below)
    * - ``make check-floorplan``
@@ -66,7 +66,28 @@ timing repairs, since setup repair removes buffers. The flow's own repair in tha
 (``SKIP_INCREMENTAL_REPAIR``), because it repairs hold without a bound. The divider is clocked at the root, about 475
 ps ahead of the registers, so before the tree the reset register is moved beside it and the gate before the
 divider's D pin takes the reset from the register's QN through an inverter of its own (``divider_reset``); behind
-the reset tree's buffers that path missed setup by 177 ps in run 13.
+the reset tree's buffers that path missed setup by 177 ps in run 13. The mux's shift leg, which passes ``clk``
+itself when ``test_mode`` is 1, goes through four ``BUFx2`` (``clock_shift_delay_*``) that stand in for the
+divider's clock-to-output and the inverter after it, so that the configuration registers are clocked in ``shift`` about
+when they are in ``func``; without them they were 72 ps (slow) and 34 ps (fast) earlier, and 519 endpoints missed hold
+in run 14's ``shift`` sign-off.
+
+The top's global route is resistance-aware for the 2% most critical nets (``ENABLE_RESISTANCE_AWARE``,
+``-critical_nets_percentage 2``), which moves them to the upper, less resistive layers. In run 14 the 630 um path
+from ``rst_n`` to the exception queue's valid register, which the specification clears straight from the pin, had a
+repeater driving 102 um of M2 in 138 ps, and missed setup by 116 ps. The detailed router follows the guides, and
+``flow/eco.tcl`` routes again on the same guides.
+
+``make eco-top`` runs ``flow/eco.tcl`` on the routed top: it extracts the routed wires, holds the clock drivers,
+repairs slew (with ``test_mode`` free), setup and hold (at most 5% of the cells added), locks every cell that has not
+changed while the new ones are legalized, and routes all signal nets again on their stored guides. It sets the cells
+kept out as the flow's stages do: without them, its first trial repaired long wires with ``HB1xp67`` hold cells. Nets
+that share their name with an instance are renamed first (``NAME_net``), because the parasitics file maps both to one
+name and the reader then drops the net's wires (STA-1652). On top run 15 it brought setup from -97.7 ps to -5.4 ps
+and hold from -25.4 ps to -8.8 ps at sign-off, but its detailed route, which reported 0 violations, left some
+60,000 via-wire-via zigzags between M2 and M3 (none in the first route), and sign-off's routing check found 46,452
+violations on them (min area, corner spacing) and 11 wires missing from the GDS. So the final stage still starts
+from the first route, and the ECO's second route is open.
 
 Constraints
 -----------
@@ -160,7 +181,10 @@ Synthesis uses the slow corner (``CORNER = WC``) and the slang front end. The st
 Synthesis maps to LVT only, because ABC given both flavours picks SLVT for over a third of the cells. SLVT enters only
 through repair, and ``check_floorplan.py`` holds it to 28% of the cells. ``DFFHQx4``, which has no scan twin, is
 excluded as well. The platform sets ``DONT_USE_CELLS`` after the design's settings, so ``flow/common.mk`` overrides it,
-and it picks the list by step, since any target starts synthesis again when the RTL has changed. Synthesis is flat
+and it picks the list by step, since any target starts synthesis again when the RTL has changed. At the top,
+``flow/top_synth_memories.tcl`` maps the register arrays to flip-flops before synthesis proper: otherwise it widens the
+aging activity map (128 words of 16 bits) into 32 words of 64 bits, and the registers' names no longer match the
+RTL's bits, which failed the RTL comparison of run 14 on 896 of them. Synthesis is flat
 (``SYNTH_HIERARCHICAL = 0``). The pipe is registered at every stage boundary, so keeping modules buys no timing, and
 instance names keep their hierarchical paths for the scripts that look them up.
 
@@ -323,7 +347,9 @@ and vias itself.
      - 0.288 um pairs every 5.4 um outside the partitions
    * - M7
      -
-     - line pairs every 5.376 um over the whole die, with vias to the partitions' M6 pins
+     - line pairs every 5.376 um over the whole die, with vias to the partitions' M6 pins; at most 19 rows of V7
+       cuts under each M8 strap, since pdngen ends a strap at the edge of the last M8 strap it meets and a full
+       array of 21 rows left its outermost cut 4 nm from the strap's end (V7.M7.EN.1 in run 14)
    * - M8, M9
      -
      - 1.6 um straps every 6.4 um, supply pins on M9

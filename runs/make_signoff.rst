@@ -84,3 +84,43 @@ GB, and the kernel's out-of-memory killer stopped both (``Out of memory: Killed 
 own checks had started and were stopped at 07:27, so that the working tree's sign-off could run again alone. The
 flow rebuilt both levels from the clone alone in 2 hours 10 minutes on six threads; ``make signoff`` has still not
 run to its end, because two top sign-offs do not fit in the machine's 47 GB together.
+
+Fifth attempt (commit 5d5b8b3)
+------------------------------
+
+``make -j 2 signoff NUM_CORES=6 SIGNOFF_JOBS=6`` was started at 08:46 on a fresh clone of commit 5d5b8b3 with an
+empty ``HOME``, beside top run 15 of the working tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - finished at
+     - outcome
+   * - partition synthesis to GDS, three views
+     - about 09:25 (39 min)
+     - built (detailed route 26 min)
+   * - partition ``signoff run --record``, beside the top's flow
+     - before 10:00
+     - ``SIGNOFF OPEN flu_pipe``: 24 passed; open ir and slack, as in the fourth attempt
+   * - top synthesis to GDS
+     - 11:06 (top route 10:56)
+     - built
+   * - top ``signoff run --record``
+     - stopped at about 11:19
+     - 15 checks had passed (size, structure, placement, crossings, design, grid, equiv, bench, parasitics, corners,
+       gatesim, macros, coverage among them), slack and electrical open; then the kernel's out-of-memory killer
+       stopped its main process (``Out of memory: Killed process ... (python3)``, 23 GB resident), because the
+       ECO's detailed route of top run 15 (13 GB) ran beside it
+
+``make -j 2 signoff`` was then run a second time in the same clone (11:35), so that it would find every built stage
+current and go on with the top's sign-off. It did not: ``abstract-pipe`` wrote the partition's views again every
+time, the top's synthesis reads them, and the whole top started again from synthesis. The Makefile now writes the
+views only when the partition's database is newer than the stamp of their last writing (``written_from_<stage>``).
+The second run was stopped at the top's global route (12:14), once its own partition sign-off had said
+``SIGNOFF OPEN flu_pipe`` again, to give top run 15's sign-off the memory it needs.
+
+A top sign-off grows to about 23 GB in its main process and some 40 GB with its tools, so on this 47 GB machine it
+runs alone: beside another top sign-off, a detailed route or a second sign-off of any level it has been stopped by
+the out-of-memory killer three times. ``make signoff`` has therefore still not run to its end from a clean clone.
