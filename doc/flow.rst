@@ -83,8 +83,8 @@ repairs slew (with ``test_mode`` free), setup and hold (at most 5% of the cells 
 changed while the new ones are legalized, and routes all signal nets again on their stored guides. It sets the cells
 kept out as the flow's stages do: without them, its first trial repaired long wires with ``HB1xp67`` hold cells. Nets
 that share their name with an instance are renamed first (``NAME_net``), because the parasitics file maps both to one
-name and the reader then drops the net's wires (STA-1652). On top run 15 it brought setup from -97.7 ps to -5.4 ps
-and hold from -25.4 ps to -8.8 ps at sign-off, but its detailed route, which reported 0 violations, left some
+name and the reader then drops the net's wires (STA-1652). On top run 15 it took sign-off's setup from -97.7 ps to
+-5.4 ps and hold from -20.0 ps to -8.8 ps, but its detailed route, which reported 0 violations, left some
 60,000 via-wire-via zigzags between M2 and M3 (none in the first route), and sign-off's routing check found 46,452
 violations on them (min area, corner spacing) and 11 wires missing from the GDS. So the final stage still starts
 from the first route, and the ECO's second route is open.

@@ -651,3 +651,126 @@ Project checks on run 14 (with partition run 6):
      - fail
      - skew 125.4 ps at SS (471.0 ps in pipe 0 to 596.4 ps at the queue's input register) and 122.3 ps at FF,
        against 304.1 ps on run 9; insertion 596.4 ps (600), ``clk_cfg`` 555.1 ps (710)
+
+Run 15: names of the activity map, via rows, the shift leg, a resistance-aware route and the first ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 15 (commit 52b967a, from synthesis, eight threads, partition run 6's views) answers four of run 14's misses:
+
+- rtl: synthesis had widened the aging activity map (128 words of 16 bits) into 32 words of 64 bits
+  (``OPT_MEM_WIDEN``), so that the final netlist's ``activity[0..31][0..63]`` carried names of other bits. The top's
+  synthesis now maps register arrays to flip-flops before it reshapes them (``flow/top_synth_memories.tcl``), and
+  the netlist holds ``activity[0..127][0..15]`` as the RTL does (36,962 cells against 37,062 in ``synth_stat``).
+- drc: pdngen ends each M7 strap at the far edge of the last M8 strap it meets, and the 21-row V7 array left its
+  outermost cut 4 nm inside the strap's end at the north edge (y = 246.676 um, the strap ends at 246.680). The M7 to
+  M8 connection now has at most 19 rows, centred, which leaves 82 nm.
+- shift hold: the clock mux's shift leg passed ``clk`` past the divider flop and its inverter, so the configuration
+  registers were clocked 72 ps (slow) and 34 ps (fast) earlier in shift than in func (run 14's sign-off reports:
+  ``u_cfg_clock_mux.u_mux/Y`` at 67.8 against 139.8 ps at SS, 35.8 against 70.2 ps at FF). Four ``BUFx2`` now delay
+  the leg.
+- setup on ``rst_n`` to ``exq_valid``: in run 14 one repeater of that 630 um path drove 102 um of wire, nearly all
+  on M2, in 138 ps. The global route is now resistance-aware for the 2% most critical nets.
+
+The global route (3.9 minutes) had no overflow and used 12.6% of the resources (M2 17.7%, M3 12.0%, M4 17.8%, M5
+4.8%, M6 16.0%, M7 1.9%). In the repair after it, setup on the global route's parasitics started at -61.6 ps, on a
+clock gate's enable in the command block, with ``exq_valid`` no longer among the worst, and ended at +1.0 ps; hold
+ended at +3.5 ps (the margin is 5 ps), and the top's register skew at 42.1 ps slow and 53.8 ps fast. Detailed
+routing took 38 minutes on eight threads to 0 violations and 790,378 um of wire.
+
+The first ECO
+^^^^^^^^^^^^^
+
+``flow/eco.tcl`` was first tried on run 14's routed database (variant ``eco14``). It ran to its end (0 router
+violations) but made setup worse, -237.6 ps against -129.0 ps in the flow's own timing: its session had not set the
+cells kept out, and slew repair drove long wires with ``HB1xp67`` hold cells (230 ps and 566 ps of slew on one net).
+Its parasitics had also lost the wires of 269 nets that share a name with an instance (STA-1652). Both are mended
+in commit 52b967a.
+
+On run 15 the ECO read setup at -97.7 ps and hold at -25.4 ps on the extracted routed wires (mode flow, both
+corners), repaired 134 slew violations, brought setup to +0.4 ps (58 cells resized) and hold to +0.01 ps (325 hold
+buffers), and routed all signal nets again on their stored guides to 0 violations (789,609 um). Timed once more, it
+read -5.4 ps of setup and -4.5 ps of hold. The full sign-off of that layout (``-j 8``, commit 52b967a, sign-off
+1.6d)::
+
+    PASS  lock, size, placement, structure, crossings, design, equiv, grid, coverage, bench, parasitics, corners,
+          gatesim, mutants, macros, power, exceptions, constrained, sdc, goals (20)
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 72 pins over; worst place12106/Y 0.3774 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst place14215/A 0.3265 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.005424 ns (at least 0), u_update.u_sequencer.read_pipe_q[0]$_SDFFCE_PP0P_/QN
+                 to u_command.read_high[55]$_SDFF_PP0_/D; 10 of 20755 endpoints miss, by 0.02519 ns in all
+            fail hold/func/FF: -0.008843 ns (at least 0), req2_data[20] to u_pipe2/req_data[20]; 286 of 20755
+                 endpoints miss, by 1.407 ns in all
+            fail hold/shift/FF: -0.008843 ns (at least 0), req2_data[20] to u_pipe2/req_data[20]; 286 of 30447
+                 endpoints miss, by 1.406 ns in all
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 89.401 ps (at most 60), u_reset.rst_q_n$_DFF_P_/CLK; 4 of 9629 pins over
+    FAIL  lvs          6 of 7 items passed
+            fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 764.934 7.515
+                 um, on M2 at 348.276 179.937 um, ...
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 7.2051 % (at most 2.2), 50.4 mV at u_pipe1 (279.618, 90.692)
+            fail drop/VSS: 7.2013 % (at most 2.2), 50.4 mV at u_pipe3 (656.226, 90.948)
+    FAIL  rtl          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row flu_top:rtl: remove the row
+    FAIL  routing      4 of 20 items passed
+            fail rules/Corner_Spacing/M3: 6420 ..., rules/Corner_Spacing/M2: 1030 ..., Min Area on M2 to M6 ...
+    OPEN  drc          2 of 9 items passed
+            fail rule/M2.S.6: 991 ..., rule/M3.S.6: 5396 ..., rule/M2.S.2: 2 ...
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL flu_top (not signed off): 20 passed; failed: rtl, routing, ir, lvs; open: drc, slack, clocks,
+    electrical, levels
+
+What it settles: the RTL comparison now passes in full (10 of 30,968 points rest on random cycles), V7.M7.EN.1 is
+gone, shift hold is no worse than func hold, and ``rst_n`` to ``exq_valid`` is no longer a miss. What it found:
+
+- The ECO's second detailed route left 60,173 lines of via-wire-via zigzags between M2 and M3 in the DEF (none in
+  run 14's DEF, none in run 15's first route), and sign-off's routing check, which reads the wires back from a DEF,
+  found 46,452 violations on them (25,696 of M2 min area, 6,420 of M3 corner spacing ...), mostly in the north strip
+  where the ECO changed cells, although the router's own count ended at 0. The GDS lacks 11 of the database's M2
+  wires, likely the same shapes. The cause in the router has not been found, so the final stage stays on the first
+  route (commit 063018c) and the ECO's layout is kept only as this record.
+- IR drop fails at 7.2% against the top's 2.2% share. The drop sits on the partitions' supply pins: this was the
+  first top sign-off with the partition's own run beside it, and the power check now counts each ``flu_pipe`` with
+  the 97.02 mW of that run, where run 14's sign-off had counted only what the partition's Liberty states. So run
+  14's 1.47% also left the partitions' current out; the grid that feeds them through the M7 line pairs has to be
+  reworked.
+- The first sign-off of this layout, beside the clean clone's flow and own checks, was stopped by the out-of-memory
+  killer, and so was a first full sign-off of the final layout below (``-j 14``, beside a four-state simulation).
+
+The final layout of run 15
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The final stage was run again from the first route (``5_3_fillcell.odb``), which is what ``make final-top`` does
+from commit 063018c on. Its full sign-off (``-j 14``) was stopped by the out-of-memory killer after 10 checks, at 14
+jobs with nothing else running but the end of a four-state simulation; the second (``-j 6``, 13:09) after 22 checks, when two Yosys processes of a CI trial, left
+running after that trial was stopped, took 24 GB beside it. A top sign-off reaches 23 GB in its main process and
+about 40 GB with its tools. The 22 checks it gave (sign-off 1.6d)::
+
+    PASS  lock, size, structure, placement, crossings, design, grid, parasitics, corners, equiv, bench, coverage,
+          power, exceptions, constrained, sdc, macros, gatesim, lvs (19)
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 217 pins over; worst place12063/Y 0.4564 ns (at most 0.32)
+            fail slew/func/TT: 19 pins over; worst place12220/A 0.3661 ns (at most 0.32)
+            fail slew/func/FF: 17 pins over; worst place12220/A 0.3567 ns (at most 0.32)
+            (and the same three in shift)
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.097728 ns (at least 0), u_update.u_sequencer.read_pipe_q[0]$_SDFFCE_PP0P_/QN to
+                 u_command.read_high[43]$_SDFF_PP0_/D; 75 of 20755 endpoints miss, by 2.174 ns in all
+            fail hold/func/SS: -0.011931 ns (at least 0), scan_in[14] to u_aging.u_map.activity[114][10]$_DFF_P_/SI;
+                 5 of 20755 endpoints miss
+            fail hold/func/TT: -0.013888 ns, the same path; 6 endpoints
+            fail hold/func/FF: -0.019962 ns (at least 0), u_axi.epoch_period[11]$_SDFFE_PN0P_/QN to
+                 u_aging.u_scanner.period_q[11]$_DFF_P_/D; 413 of 20755 endpoints miss, by 2.116 ns in all
+            fail hold/shift/SS, TT: as in func; hold/shift/FF: -0.018809 ns; 404 of 30447 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 89.599 ps (at most 60), u_reset.rst_q_n$_DFF_P_/CLK; 1 of 9629 pins over
+            (and the same in shift)
+
+Not reached: ir, drc, routing, rtl, mutants, levels, goals. Against run 14: setup -116.1 to -97.7 ps, and
+``rst_n`` to ``exq_valid`` is no longer among the five worst paths; the worst are the command block's read data from
+the partitions, a 97-load select out of the sequencer (-82 ps on run 14). Hold at FF -31.2 to -20.0 ps in func and
+-55.1 to -18.8 ps in shift, so the shift leg's delay took shift hold back to func's. Slew 277 to 217 pins; clock slew
+16 pins to 1. The routed wires give the ECO most of what it needs: the same layout repaired by it reached -5.4 ps and
+-8.8 ps.

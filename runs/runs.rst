@@ -250,7 +250,27 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router); 76 V7.M7.EN.1 markers at sign-off
      - 131,462 um2 with partitions, 69% util
      - ``flu_top_clock_and_route.rst``
+   * - top route 15 ECO
+     - flu_top
+     - ECO on run 15's route (commit 52b967a), full sign-off FAIL
+     - -5.4
+     - -25
+     - -8.8 (func and shift)
+     - 0
+     - 0 (router); 46,452 at sign-off's routing check, on via zigzags of the second route
+     - 789,609 um of wire
+     - ``flu_top_clock_and_route.rst``
+   * - top route 15
+     - flu_top
+     - GDS (flow of commit 063018c), sign-off stopped after 22 checks
+     - -97.7
+     - -2,174
+     - -20.0 (func), -18.8 (shift)
+     - 0
+     - 0 (router); drc run apart
+     - 47,197 cells, 790,378 um of wire
+     - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7 and top rows 9 and 14 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7 and top rows 9, 14 and 15 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.

@@ -10,22 +10,31 @@ implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pi
 
 ![flu_top routed: the four partitions in a row, the top's logic in the north strip and the exception queue's output side in the column east of pipe 3](doc/images/flu_top_routed.png)
 
-The picture is the routed top (top run 14, `build/flow/results/asap7/flu_top/base/6_final.odb`), drawn by
+The picture is the routed top (top run 15, `build/flow/results/asap7/flu_top/base/6_final.odb`), drawn by
 `scripts/draw_layout.py`. Partitions and macros are blue, standard cells red by density (fill, tap and end cells
 left out). `doc/images/flu_pipe_routed.png` shows the routed partition (run 6).
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit f21b45c (`doc/plan.rst`). Both levels are routed to
-GDS at full size, and each has had a full `signoff run`. The partition `flu_pipe` (run 6, signed off again in full at commit 5513885) passes 25
-of its checks and misses hold by 0.5 ps on two input paths and its IR-drop share (1.12% against 0.8%). The top `flu_top` (run 14,
-flow of commit a3581c7 with partition run 6) routes with no overflow and no router violations. Its full sign-off
-says `SIGNOFF FAIL`: 23 checks pass (IR drop, LVS, routing, equivalence, gate simulation, mutants, structure among
-them); `slack`, `electrical` and `clocks` are open; `drc` fails on 76 via-enclosure markers at the north edge, `rtl`
-on the aging activity map's registers (cause not found) and `levels` because no partition sign-off stood beside it
-(after a new full sign-off of partition run 6, which says OPEN, `levels` is open).
-The misses are listed in `signoff/pending`, and no ECO has been run on the routed top. Figures name their run; the
-records are in `runs/`. SRAM timing rests on typical-only views, so it is an estimate.
+GDS at full size, and each has had a full `signoff run`. The partition `flu_pipe` (run 6, signed off again in full
+at commit 5513885) passes 25 of its checks and misses hold by 0.5 ps on two input paths and its IR-drop share (1.12%
+against 0.8%). The top `flu_top` is now run 15 (flow of commit 063018c, partition run 6's views): its synthesis keeps
+the RTL's register arrays (the RTL comparison failed on run 14), its M7 straps end past their last V7 cuts (76
+V7.M7.EN.1 markers on run 14), the clock mux's shift leg is delayed like the divider (shift hold -55 ps on run 14)
+and its global route puts the most critical nets on the upper layers (`rst_n` to `exq_valid` missed by 116 ps on
+run 14). It routes with no overflow and no router violations. Its full sign-off was stopped by the out-of-memory
+killer after 22 checks (a CI trial had started beside it): 19 pass, among them LVS, equivalence, gate simulation,
+structure and the bench; `slack`, `electrical` and `clocks` are open; `ir`, `drc`, `routing`, `rtl`, `mutants` and
+`levels` were not reached on this layout. On the ECO variant of run 15 (below), whose netlist differs only by the
+ECO's buffers and sizes, `rtl` passes in full and `drc` has no V7.M7.EN.1 marker, while `ir` fails at 7.2%: this was
+the first top sign-off with the partitions' own power counted (97.02 mW each), which run 14's 1.47% left out.
+
+An ECO on the routed top (`make eco-top`, `flow/eco.tcl`) brought run 15 to -5.4 ps of setup and -8.8 ps of hold at
+sign-off, but its second detailed route left some 60,000 via zigzags that fail sign-off's routing check (46,452
+violations) and 11 wires missing from the GDS; the final stage therefore starts from the first route, and the ECO is
+open. The misses are listed in `signoff/pending`. Figures name their run; the records are in `runs/`. SRAM timing rests
+on typical-only views, so it is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -39,38 +48,40 @@ records are in `runs/`. SRAM timing rests on typical-only views, so it is an est
 | clock skew and port skew, `flu_pipe` | 100 ps; port registers within 50 ps | 50 ps; 32 ps | partition run 6 sign-off |
 | static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 1.12% VDD, 1.02% VSS (open) | partition run 6 sign-off |
 | DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 65 of 324 DRC windows) | partition run 6 sign-off |
-| setup WNS, `flu_top`, routed | 0 or better | -116.1 ps at SS, -29.2 ps at TT, on `rst_n` to `exq_valid` (open) | top run 14 sign-off |
-| hold WNS, `flu_top`, routed | 0 or better | -31.2 ps at FF in func, -55.1 ps in shift, scan inputs (open) | top run 14 sign-off |
-| slew, `flu_top` | 320 ps | 277 pins over at SS, worst 460 ps (open) | top run 14 sign-off |
-| clock slew, `flu_top` | 60 ps at TT on clock pins | 16 of 9,629 pins over, worst 100.8 ps (open) | top run 14 sign-off |
-| static IR drop, `flu_top` | 2.2% | 1.47% VDD, 1.46% VSS (2.55% on run 9) | top run 14 sign-off |
-| router violations, `flu_top` | 0 | 0 (795,245 um of wire, 0 global-route overflow) | top run 14 |
-| DRC and LVS, `flu_top` | clean | LVS passes; DRC 76 markers of V7.M7.EN.1 at the north edge (open) | top run 14 sign-off |
-| rule report | zero faults | partition clean; top 333 um of trunk wire off M6-M7 (open) | `make rule-report` on top run 14 |
+| setup WNS, `flu_top`, routed | 0 or better | -97.7 ps at SS on the command block's read data, 75 endpoints (open; -116.1 ps on run 14; -5.4 ps after the ECO) | top run 15 sign-off |
+| hold WNS, `flu_top`, routed | 0 or better | -20.0 ps at FF in func (413 endpoints), -18.8 ps in shift (open; -31.2 and -55.1 ps on run 14) | top run 15 sign-off |
+| slew, `flu_top` | 320 ps | 217 pins over at SS, worst 456 ps (open; 277 on run 14, 72 after the ECO) | top run 15 sign-off |
+| clock slew, `flu_top` | 60 ps at TT on clock pins | 1 of 9,629 pins over, the reset register's, 89.6 ps (open; 16 on run 14) | top run 15 sign-off |
+| static IR drop, `flu_top` | 2.2% | 7.21% VDD, 7.20% VSS at the partitions' supply pins, with their power counted (open; run 14's 1.47% counted none) | sign-off of run 15's ECO layout; not reached on the final layout |
+| router violations, `flu_top` | 0 | 0 (790,378 um of wire, 0 global-route overflow) | top run 15 |
+| DRC and LVS, `flu_top` | clean | LVS passes; DRC see `runs/flu_top_clock_and_route.rst` (run 14 had 76 markers of V7.M7.EN.1) | top run 15 sign-off |
+| rule report | zero faults | partition clean; top 172.4 um of trunk wire off M6-M7 in 130 segments (open; 333 um on run 14) | `make rule-report` on top run 15 |
 | scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists (top run 14) |
-| four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists (top run 14) |
+| four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists (top run 15) |
 | partition utilization | 53% | 53.8% | `make check-targets` |
 | channels between partitions | 12 um or less | 10.0 um | `make check-targets` |
 | die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` |
-| SLVT share | at most 28% of cells | 0.4% of the block (top 0.6%, 267 of 47,877 cells) | `make check-targets` on top run 14 |
+| SLVT share | at most 28% of cells | 0.4% of the block (top 0.5%, 242 of 47,197 cells) | `make check-targets` on top run 15 |
 | clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 125.4 ps skew at SS (open); 596.4 ps insertion; 555.1 ps through the divider | `make clock-skew` on top run 14 and partition run 6 |
 | setup and hold, flat | met | -109.0 ps setup at SS, -34.7 ps hold at SS and -21.7 ps at FF in func, -55.1 ps in shift (open) | `make flat-timing` on top run 14 |
 | cells, `flu_pipe` | 25,000 planned | 22,004 placed (19,358 synthesized) | partition run 6 |
-| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 47,877 routed (36,595 synthesized, open) | top run 14 |
+| cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 47,197 routed (36,962 in the synthesis report; sign-off counted 36,595 logic cells on run 14; open) | top run 15 |
 
 What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`,
 including the review of the taller north strip), the protocol model check (`make model`), the reference model
 (`model/`), the full RTL (frozen), the testbench with coverage and mutants above their bars at both levels, the
-constraints, both levels routed to GDS with the partition's views for the top, the top's IR drop with M5 straps
-every 5.4 um, the scan chains and the four-state simulation on the final netlists, and the block targets.
+constraints, both levels routed to GDS with the partition's views for the top, the top's RTL comparison (on run 15's
+ECO netlist) and its via enclosure at the north edge, the scan chains and the four-state simulation on the final
+netlists, and the block targets.
 
-What is open is listed in `signoff/pending` with its figure: the top's DRC markers and its RTL comparison of the
-aging activity map, the top's setup (the exception queue's valid, which the
-specification clears straight from `rst_n`, 630 um from the pin), hold on scan inputs, slew and clock slew, flat
-timing and flat clock skew, the partition's IR drop and last 0.5 ps of hold, the top's trunk wire off its layers, the
-top's size and the exception queue's column. An ECO stage on the routed top (`flow/eco.tcl`) has not been run to its
-end. `make -j 2 signoff` was run from a clean clone at commit 1a5a1fd (one commit before the divider's reset fix);
-it rebuilt both levels to GDS from the clone alone in 2 hours 10 minutes on six threads and gave the partition's sign-off (OPEN), but its top sign-off was stopped by the out-of-memory killer when a second top sign-off ran beside it, so `make signoff` has not yet run to its end (`runs/make_signoff.rst`).
+What is open is listed in `signoff/pending` with its figure: the top's setup (the command block's read data) and
+hold, slew and one clock pin's slew, the top's IR drop once the partitions' current is counted (the grid that feeds
+them must be reworked), flat timing and flat clock skew, the partition's IR drop and last 0.5 ps of hold, the top's
+trunk wire off its layers, the top's size and the exception queue's column. The ECO (`make eco-top`) closes most of
+the top's timing but its second route fails the routing check, so it is not in the final stage. `make -j 2 signoff`
+has been run from clean clones five times and has never run to its end: the fifth (commit 5d5b8b3) built both levels
+to GDS and signed off the partition, and its top sign-off was stopped by the out-of-memory killer when a detailed
+route ran beside it; a top sign-off needs about 40 GB, so it must run alone on this machine (`runs/make_signoff.rst`).
 
 ## Tools
 
