@@ -774,3 +774,43 @@ the partitions, a 97-load select out of the sequencer (-82 ps on run 14). Hold a
 -55.1 to -18.8 ps in shift, so the shift leg's delay took shift hold back to func's. Slew 277 to 217 pins; clock slew
 16 pins to 1. The routed wires give the ECO most of what it needs: the same layout repaired by it reached -5.4 ps and
 -8.8 ps.
+
+Project checks on run 15's final layout (with partition run 6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - check
+     - result
+     - figures
+   * - ``make check-targets``
+     - pass
+     - partition utilization 53.8%; SLVT 0.4% (partition), 0.5% (top, 242 of 47,197 cells), 0.4% (block);
+       channels 9.996 um; aspect 3.07 to 1
+   * - ``make rule-report``
+     - fail (top)
+     - 0 reserved-track shapes, 0 padding faults, 172.4 um of trunk wire off M6 and M7 in 130 segments (1,645.3 um
+       on M6 and M7, 191.2 um of pin access); the partition's report is clean
+   * - ``make scan-shift``
+     - pass
+     - 16 top chains of 1,426 to 1,428 flops through all 16 partition chains, 0 bits wrong (844 s)
+   * - ``make four-state``
+     - pass
+     - no control output unknown after reset, on the RTL and the final netlists
+   * - ``make bumps-current``
+     - pass
+     - the committed bump file matches the floorplan
+   * - ``make flat-timing``
+     - fail
+     - func: setup -97.7 ps at SS (-59.3 ps and -44.9 ps into the secret gates of pipes 0 and 3), hold -15.3 ps at
+       SS and -20.0 ps at FF; shift: hold -18.8 ps at FF; requests into pipes 1 to 3 -0.7 to -7.4 ps at FF
+   * - ``make clock-skew``
+     - fail
+     - skew 362.3 ps at SS and 264.5 ps at FF; insertion 583.2 ps (600), ``clk_cfg`` 525.2 ps (710)
+
+The flat skew is new: three registers of the aging activity map (``activity[84][3]``, ``activity[84][10]``,
+``activity[92][6]``) hang on ``clone_1_clock_registers3``, a copy of a register tap's buffer driven from
+``net15343``, at 220.9 ps. The setup repair after global routing cloned one instance (RSZ-0049) although the tree's
+buffers were held, so one tap's buffer escaped the hold; which step let it through has not been traced. Without them,
+the sinks span 472.1 to 583.2 ps (111 ps, still over the 100 ps).

@@ -56,14 +56,14 @@ on typical-only views, so it is an estimate.
 | router violations, `flu_top` | 0 | 0 (790,378 um of wire, 0 global-route overflow) | top run 15 |
 | DRC and LVS, `flu_top` | clean | LVS passes; DRC see `runs/flu_top_clock_and_route.rst` (run 14 had 76 markers of V7.M7.EN.1) | top run 15 sign-off |
 | rule report | zero faults | partition clean; top 172.4 um of trunk wire off M6-M7 in 130 segments (open; 333 um on run 14) | `make rule-report` on top run 15 |
-| scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists (top run 14) |
+| scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong | `make scan-shift` on the final netlists (top run 15) |
 | four-state simulation | no control output unknown after reset | pass | `make four-state` on the final netlists (top run 15) |
 | partition utilization | 53% | 53.8% | `make check-targets` |
 | channels between partitions | 12 um or less | 10.0 um | `make check-targets` |
 | die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` |
 | SLVT share | at most 28% of cells | 0.4% of the block (top 0.5%, 242 of 47,197 cells) | `make check-targets` on top run 15 |
-| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 125.4 ps skew at SS (open); 596.4 ps insertion; 555.1 ps through the divider | `make clock-skew` on top run 14 and partition run 6 |
-| setup and hold, flat | met | -109.0 ps setup at SS, -34.7 ps hold at SS and -21.7 ps at FF in func, -55.1 ps in shift (open) | `make flat-timing` on top run 14 |
+| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 362.3 ps skew at SS, three registers on a cloned tap buffer; 111 ps without them (open; 125.4 ps on run 14); 583.2 ps insertion; 525.2 ps through the divider | `make clock-skew` on top run 15 and partition run 6 |
+| setup and hold, flat | met | -97.7 ps setup at SS, -15.3 ps hold at SS and -20.0 ps at FF in func, -18.8 ps in shift (open) | `make flat-timing` on top run 15 |
 | cells, `flu_pipe` | 25,000 planned | 22,004 placed (19,358 synthesized) | partition run 6 |
 | cells, `flu_top` (partitions as cells) | 15,000 planned, 30,000 limit | 47,197 routed (36,962 in the synthesis report; sign-off counted 36,595 logic cells on run 14; open) | top run 15 |
 
