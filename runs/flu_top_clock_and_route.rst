@@ -770,8 +770,9 @@ about 40 GB with its tools. The 22 checks it gave (sign-off 1.6d)::
 
 Not reached: ir, drc, routing, rtl, mutants, levels, goals. ``--only drc`` (``-j 14``, 1,325 s) then ran alone on
 the final layout: no judged marker on the 385 windows the deck ran (223,610 markers in the 14 rules that stock blocks
-break too), so V7.M7.EN.1 is gone; its only failing item was the stale pending row, which is removed. A run of
-``--only routing,rtl`` beside it was stopped by the out-of-memory killer (18.6 GB in its main process). Against run 14: setup -116.1 to -97.7 ps, and
+break too), so V7.M7.EN.1 is gone; its only failing item was the stale pending row, which is removed. An earlier
+``--only routing,rtl``, beside the CI trial and the project's checks, was stopped by the out-of-memory killer (18.6 GB
+in its main process). Against run 14: setup -116.1 to -97.7 ps, and
 ``rst_n`` to ``exq_valid`` is no longer among the five worst paths; the worst are the command block's read data from
 the partitions, a 97-load select out of the sequencer (-82 ps on run 14). Hold at FF -31.2 to -20.0 ps in func and
 -55.1 to -18.8 ps in shift, so the shift leg's delay took shift hold back to func's. Slew 277 to 217 pins; clock slew
