@@ -84,11 +84,12 @@ final-top: route-top
 # Partition views for the top, from the routed partition (ABSTRACT_STAGE=3_place gives early estimates)
 # They are written again only when the partition's database is newer than the stamp of the last writing, because
 # the top's synthesis reads them and starts again whenever they are newer than its result: a second make signoff
-# in a clone rebuilt the whole top that way.
+# in a clone rebuilt the whole top that way. A change to their script writes them again too.
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_STAMP = $(ABSTRACT)/written_from_$(ABSTRACT_STAGE)
 abstract-pipe: $(if $(filter 6_final,$(ABSTRACT_STAGE)),final-pipe,place-pipe)
-	if [ -f $(ABSTRACT_STAMP) ] && [ $(ABSTRACT_STAMP) -nt $(PIPE_RESULTS)/$(ABSTRACT_STAGE).odb ]; then \
+	if [ -f $(ABSTRACT_STAMP) ] && [ $(ABSTRACT_STAMP) -nt $(PIPE_RESULTS)/$(ABSTRACT_STAGE).odb ] && \
+	    [ $(ABSTRACT_STAMP) -nt flow/abstract.tcl ]; then \
 	    echo "abstract-pipe: the views of $(ABSTRACT_STAGE) are current"; exit 0; fi; \
 	rm -f $(ABSTRACT)/written_from_*; \
 	for corner in slow fast typical; do \

@@ -33,4 +33,48 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(FLU_OUT)
 write_timing_model -library_name flu_pipe_$view_corner -cell_name flu_pipe $::env(FLU_OUT)/flu_pipe_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(FLU_OUT)/flu_pipe.lef
+
+# Describe each supply pin line as pieces one strap period long
+# The top's drop analysis puts a block's current on the centre of each of its supply pin shapes. As single 176 um
+# lines, the whole partition (97 mW) entered the top's grid at 64 points on the partition's middle, through one M7
+# line pair each, and the top's sign-off read 7.2% of drop there (run 15). The partition draws its current all
+# along each line, through the V5 cuts to its straps, and the top's M7 line pairs cross each line once a strap
+# period. Pieces of that length are the same metal, and spread the current as the partition draws it. They overlap
+# by 0.2 um, so that every crossing with a top strap lies wholly inside one piece for the grid's cuts.
+source $::env(FLU_PARAMETERS)
+proc split_supply_pins {path period} {
+    set in [open $path]
+    set lines [split [read $in] "\n"]
+    close $in
+    set out {}
+    set supply 0
+    set pieces 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} { set supply 1 }
+        if {[regexp {^\s*END (VDD|VSS)\s*$} $line]} { set supply 0 }
+        if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+            set across [expr {$x2 - $x1 >= $y2 - $y1}]
+            lassign [expr {$across ? [list $x1 $x2] : [list $y1 $y2]}] low high
+            set count [expr {max(1, round(($high - $low) / $period))}]
+            for {set i 0} {$i < $count} {incr i} {
+                set a [format %.3f [expr {max($low, $low + ($high - $low) * $i / $count - 0.1)}]]
+                set b [format %.3f [expr {min($high, $low + ($high - $low) * ($i + 1) / $count + 0.1)}]]
+                set box [expr {$across ? "$a $y1 $b $y2" : "$x1 $a $x2 $b"}]
+                lappend out "${indent}RECT  $box ;"
+                incr pieces
+            }
+            continue
+        }
+        lappend out $line
+    }
+    if {!$pieces} {
+        error "abstract: no supply pin shape found in $path"
+    }
+    set file [open $path w]
+    puts -nonewline $file [join $out "\n"]
+    close $file
+    return $pieces
+}
+set pieces [split_supply_pins $::env(FLU_OUT)/flu_pipe.lef $::floorplan(strap_pitch)]
+puts "abstract: supply pins written as $pieces pieces of about $::floorplan(strap_pitch) um"
 puts "abstract: wrote flu_pipe_$view_corner.lib and flu_pipe.lef from $stage"
