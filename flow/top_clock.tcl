@@ -323,19 +323,22 @@ proc balance_clock_groups {groups target rounds update before_edit tag} {
 
 # Keep the repair commands off the clock tree
 # Setup repair cloned a register tap's buffer in run 9, and the clone drove three registers around the tap's delay
-# chain, 150 ps early. Every buffer and inverter that drives a clock net is held while timing is repaired. Clock
+# chain, 150 ps early. Every buffer and inverter that drives a clock net is held while timing is repaired, with the
+# net it drives: gate cloning looks only at the driven net's hold, and in run 15 it cloned a held register tap's
+# buffer again (clone_1_clock_registers3, three activity-map registers 220.9 ps early at the slow corner). Clock
 # gates stay free, since repair buffers the scan enable ahead of their SE pins.
 proc hold_clock_tree {hold} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [clock_net_driver $net]
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] ||
-            [$driver isDoNotTouch] == $hold} continue
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+        if {[$driver isDoNotTouch] == $hold && [$net isDoNotTouch] == $hold} continue
         $driver setDoNotTouch $hold
+        $net setDoNotTouch $hold
         incr count
     }
-    puts "clock: [expr {$hold ? {held} : {released}}] $count clock drivers"
+    puts "clock: [expr {$hold ? {held} : {released}}] $count clock drivers and their nets"
 }
 
 # Buffer test_mode, which the constraints hold at 0
