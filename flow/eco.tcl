@@ -168,6 +168,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Time the result
-time_routed_layout
+# Write the result, then time it
+# extract_parasitics drops the router's patches from the database, so the database is written first: written after
+# it on run 15, the ECO's layout failed sign-off's routing check with 46,452 markers (end-of-line keep-out, corner
+# spacing, minimum width) although the router had ended with none, and LVS found M2 wires missing from its GDS.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+time_routed_layout
