@@ -4,6 +4,14 @@ source $::env(FLU_ROOT)/flow/top_clock.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Free the taps that were fixed while the tree was built, and check that none was cloned
+foreach driver $::top_fixed_taps {
+    $driver setPlacementStatus PLACED
+    if {[$block findInst clone_1_[$driver getName]] ne "NULL"} {
+        error "clock: the tree builder cloned the tap buffer [$driver getName]"
+    }
+}
+
 # Hang each SRAM clock pin on the nearest register leaf below the top's taps
 # Only buffers are followed down from the taps, so a leaf behind a clock gate or on a partition's trunk is never
 # chosen. The tree builder's dummy loads are buffers with a floating output.

@@ -352,4 +352,17 @@ while {[llength $pending]} {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $tree_nets " "]]
 puts "clock: tree built on [llength $tree_nets] nets"
+
+# Keep the tree builder from cloning the taps' buffers
+# The tree builder clones the driver of a listed net whose loads lie apart, unless the driver is fixed. In runs 15 and
+# 16 it cloned clock_registers3 for three activity-map registers; the clone kept the tap's input net, so the delay
+# chain that the balance puts ahead of the tap passed it by, and those registers were clocked 220.9 ps early (flat
+# skew 362 ps at the slow corner). The taps already stand at the centre of their loads, where the builder would move
+# them. They are fixed while the tree is built and placed again by the next hook.
+set ::top_fixed_taps {}
+foreach tap $::top_clock_taps {
+    set driver [[[$block findNet $tap] getFirstOutput] getInst]
+    $driver setPlacementStatus FIRM
+    lappend ::top_fixed_taps $driver
+}
 global_connect
