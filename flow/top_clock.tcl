@@ -324,9 +324,9 @@ proc balance_clock_groups {groups target rounds update before_edit tag} {
 # Keep the repair commands off the clock tree
 # Setup repair cloned a register tap's buffer in run 9, and the clone drove three registers around the tap's delay
 # chain, 150 ps early. Every buffer and inverter that drives a clock net is held while timing is repaired, with the
-# net it drives: gate cloning looks only at the driven net's hold, and in run 15 it cloned a held register tap's
-# buffer again (clone_1_clock_registers3, three activity-map registers 220.9 ps early at the slow corner). Clock
-# gates stay free, since repair buffers the scan enable ahead of their SE pins.
+# net it drives, since the repair's gate cloning looks only at the driven net's hold. (The clone of a register tap
+# in run 15, clone_1_clock_registers3, came from the tree builder instead: see flow/top_before_cts.tcl.) Clock gates
+# stay free, since repair buffers the scan enable ahead of their SE pins.
 proc hold_clock_tree {hold} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
