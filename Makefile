@@ -78,7 +78,8 @@ route-top: grt-top
 final-pipe: route-pipe
 	$(ORFS_PIPE) finish
 
-final-top: route-top
+# The top's final stage starts from its ECO (run 16 on), the partition's from its first route
+final-top: eco-top
 	$(ORFS_TOP) finish
 
 # Partition views for the top, from the routed partition (ABSTRACT_STAGE=3_place gives early estimates)
@@ -287,9 +288,10 @@ clock-skew-bad: $(CHECKS)/flat_bad/sessions.done
 
 # Timing ECO on each routed level, ahead of the final stage
 # The repair runs on extracted parasitics of the routed layout, and only where 5_route.odb is newer than its result.
-# Neither level's final stage starts from it yet: on top run 15 it brought setup to -5.4 ps and hold to -8.8 ps, but
-# its second detailed route left some 60,000 via-wire-via zigzags, and sign-off's routing check then found 46,452
-# violations (min area, corner spacing) and 11 wires missing from the GDS.
+# The top's final stage starts from it: on top run 16 it took the first route from -83.5 ps of setup and -34.3 ps of
+# hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 61 slew pins left and routing, LVS and DRC clean.
+# (On run 15 it wrote its database after extracting parasitics, which drops the router's patches, and failed the
+# routing check.) The partition's final stage does not use it.
 .PHONY: eco-pipe eco-top
 eco-pipe: route-pipe
 	if [ ! $(PIPE_RESULTS)/5_4_eco.odb -nt $(PIPE_RESULTS)/5_2_route.odb ]; then \

@@ -35,8 +35,8 @@ that stage and the ones after it.
    * - ``make synth-top`` to ``final-top``
      - the same stages for ``flu_top``, on the partition's abstract
    * - ``make eco-pipe``, ``eco-top``
-     - a repair round on the routed layout's extracted parasitics (``flow/eco.tcl``); no final stage starts from
-       it yet, because its second detailed route leaves via zigzags that fail sign-off's routing check (top run 15)
+     - a repair round on the routed layout's extracted parasitics (``flow/eco.tcl``); the top's final stage
+       starts from it (run 16 on), the partition's does not
    * - ``make ci-pipe``
      - runs ``flu_pipe`` through global placement and the placement checks (below)
    * - ``make check-floorplan``
@@ -83,11 +83,12 @@ repairs slew (with ``test_mode`` free), setup and hold (at most 5% of the cells 
 changed while the new ones are legalized, and routes all signal nets again on their stored guides. It sets the cells
 kept out as the flow's stages do: without them, its first trial repaired long wires with ``HB1xp67`` hold cells. Nets
 that share their name with an instance are renamed first (``NAME_net``), because the parasitics file maps both to one
-name and the reader then drops the net's wires (STA-1652). On top run 15 it took sign-off's setup from -97.7 ps to
--5.4 ps and hold from -20.0 ps to -8.8 ps, but its detailed route, which reported 0 violations, left some
-60,000 via-wire-via zigzags between M2 and M3 (none in the first route), and sign-off's routing check found 46,452
-violations on them (min area, corner spacing) and 11 wires missing from the GDS. So the final stage still starts
-from the first route, and the ECO's second route is open.
+name and the reader then drops the net's wires (STA-1652). It writes its database before it times the new route,
+because ``extract_parasitics`` drops the router's patches: written after it, run 15's ECO layout failed sign-off's
+routing check with 46,452 markers (minimum area, corner spacing, end-of-line keep-out) and LVS found 11 M2 wires
+missing from its GDS. ``make final-top`` starts from the ECO's layout. On top run 16 the ECO took the first route
+from -83.5 ps of setup and -34.3 ps of hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 1,464 hold
+buffers, and routing, LVS and DRC passed.
 
 Constraints
 -----------
@@ -400,7 +401,16 @@ from the top's floorplan database (``make bumps``; ``make bumps-current`` checks
 date). VDD bumps stand every 50 um in both directions and VSS bumps are shifted by 25 um in both directions. The
 grid of both rails is centred on the die, so that no rail stops more than 37 um short of an edge: 80 VDD bumps and 75
 VSS bumps. Each bump is a 16 um pad, fed at points every 2 um along the M9 straps of its net under
-the pad. The top is routed (run 9), but its drop has not been measured yet.
+the pad.
+
+Sign-off's drop analysis puts the current of a hardened block on the centre of each of its supply pin shapes. Written
+as single 176 um lines, the partition's 64 pins on each rail took its whole current (97 mW) into the top's grid at 64
+points along the partition's middle, through one M7 line pair each, and the sign-off of top run 15's ECO layout read
+7.2% of drop there (run 14's 1.47% had counted no partition current). The partition draws its current all along each
+line, through the V5 cuts to its M5 straps, so ``flow/abstract.tcl`` writes each line as pieces one strap period
+(5.376 um) long, which overlap by 0.2 um so that every crossing with a top strap lies wholly inside one piece. The
+same analysis of the same layout, with the partitions' master swapped for one with those pieces, read 2.00% on VDD
+and 1.87% on VSS, at clock buffers in the north strip, and 0.4% at the partitions' pins.
 
 Checks
 ------
