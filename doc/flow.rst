@@ -54,8 +54,12 @@ that the port budgets count from the built tree, and then repairs setup and hold
 At the top, ``flow/top_before_cts.tcl`` lays the H-tree and the taps, and ``flow/top_after_cts.tcl`` hangs the SRAM
 clock pins on register leaves, splits clock leaves whose slew is over 50 ps, delays each group of registers (a
 register tap or one clock gate) with a chain of ``BUFx2`` until its mean latency meets the partitions' registers, and
-repairs. While timing is repaired, every buffer and inverter that drives a clock net is held (``dont_touch``): in
-run 9 setup repair cloned a register tap's buffer, and the clone clocked three registers 150 ps early. ``test_mode``
+repairs. The tree builder clones the driver of a listed net whose loads lie apart unless the driver is fixed, and the
+clone keeps the driver's input net, so a delay chain inserted later ahead of the tap passes it by: in runs 15 and 16
+a clone of ``clock_registers3`` clocked three registers about 220 ps early (run 9's clone was not traced). The register taps are
+therefore fixed while the tree is built, and ``flow/top_after_cts.tcl`` stops if one was cloned. While timing is
+repaired, every buffer and inverter that drives a clock net is held (``dont_touch``), with the net it drives, since
+the repair's own clone move checks only the net. ``test_mode``
 gets a buffer at its port and is released from its case analysis while slew is repaired, because the timer neither
 buffers nor repairs a constant net. The tree is balanced on placement estimates, which put long trunks later than
 the routed wires do: on run 9's routed layout the groups' means had spread from 504-549 ps to 460-522 ps. So after

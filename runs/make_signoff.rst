@@ -124,3 +124,57 @@ The second run was stopped at the top's global route (12:14), once its own parti
 A top sign-off grows to about 23 GB in its main process and some 40 GB with its tools, so on this 47 GB machine it
 runs alone: beside another top sign-off, a detailed route or a second sign-off of any level it has been stopped by
 the out-of-memory killer three times. ``make signoff`` has therefore still not run to its end from a clean clone.
+
+Sixth attempt (commit c3beb71): run to its end
+----------------------------------------------
+
+``make -j 2 signoff NUM_CORES=6 SIGNOFF_JOBS=6`` was started at 14:48 on a fresh clone of commit c3beb71 with an
+empty ``HOME``, at ``nice 5``. Top run 16 of the working tree ran beside it, with ``oom_score_adj`` 1000 so that the
+kernel would stop it first. Its ECO, started at 17:14, met the clone's top sign-off as that grew (about 23 GB in its
+main process), and the out-of-memory killer stopped the ECO at 17:30 while the clone went on; the ECO ran again from
+18:16, once only the clone's DRC deck was left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - finished at
+     - outcome
+   * - partition synthesis to GDS, three views
+     - 15:23 (35 min)
+     - built
+   * - partition ``signoff run --record``, beside the top's flow
+     - about 15:34
+     - ``SIGNOFF OPEN flu_pipe``: 24 passed; open ir and slack, as in the fifth attempt
+   * - top synthesis, floorplan, placement, clock tree
+     - 15:43
+     - built
+   * - top global route with the repair hook
+     - 16:03
+     - 0 overflow
+   * - top detailed route (beside run 16's)
+     - 17:17 (74 min)
+     - 0 violations
+   * - top final stage and GDS
+     - 17:24
+     - built
+   * - top ``signoff run --record``
+     - 18:16 (3,079 s at 6 jobs, the deck the longest)
+     - ``SIGNOFF OPEN flu_top``: 23 passed (drc, lvs, routing, rtl, equiv, gatesim, mutants, bench, coverage ...);
+       open ir, slack, clocks, electrical, levels, each under its pending row
+   * - the project's own checks
+     - 18:53
+     - scan-shift passes (16 top and 4 partition chains, 1,200 s), four-state, check-targets and bumps-current pass;
+       rule-report (224.8 um of trunk wire off M6-M7), flat-timing (setup -100.8 ps at SS, hold -32.9 ps at SS and
+       -19.4 ps at FF) and clock-skew (358.8 ps at SS, the cloned tap) fail, each listed in ``signoff/pending``
+   * - ``make`` itself
+     - 18:53 (4 h 05 min)
+     - ``signoff: flu_pipe OPEN, flu_top OPEN`` and no error from make (the status was not captured apart)
+
+So ``make -j 2 signoff`` rebuilt both levels from a clean checkout to GDS, signed both off in full and ran every own
+check, in 4 hours 5 minutes on six threads beside other work. The top at this commit still ended on its first route
+and had the tree builder's tap clone, so its figures (setup -100.8 ps, hold -28.2 ps, slew 199 pins, IR 7.2%) are
+those of the flow before top run 16; it ran at six threads where the working tree's runs use eight, so its layout
+differs from run 15's in detail (13 clock pins over the clock slew limit against 1). The commits after it add the
+ECO to ``make final-top`` (about 45 minutes more) and have not been through ``make signoff``.

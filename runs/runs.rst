@@ -270,7 +270,28 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router); drc run apart
      - 47,197 cells, 790,378 um of wire
      - ``flu_top_clock_and_route.rst``
+   * - make signoff 6, clean clone
+     - both
+     - commit c3beb71, both levels to GDS, both full sign-offs OPEN, own checks run (4 h 05 min)
+     - -100.8 (top)
+     - -2,629
+     - -28.2 (top)
+     - 0
+     - 0 (router and DRC)
+     - 36,955 top cells synthesized
+     - ``make_signoff.rst``
+   * - top route 16
+     - flu_top
+     - GDS from the ECO's layout (flow of commit 6d6ea58), full sign-off: ir, routing, lvs, drc pass; slack,
+       electrical, clocks open
+     - -21.3
+     - -260
+     - -12.3 (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 48,551 cells, 791,124 um of wire
+     - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7 and top rows 9, 14 and 15 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7 and top rows 9, 14, 15 and 16 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.
