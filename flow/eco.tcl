@@ -152,8 +152,14 @@ upsize_slow_drivers [expr {0.8 * 320}]
 # and the connection missed hold by 12.3 ps once routed again. Setup repair runs before this, because with the
 # placement estimates on during the incremental global route it stopped with GRT-0703 on top run 17, and
 # est::estimate_parasitic_net, which would estimate the nets that it changed, crashed on a trial.
+# The top repairs to a margin of its own here (FLU_ECO_HOLD_MARGIN): those estimates miss the routed clock wires, and
+# top run 17's second route read hold misses of 7 to 8 ps at the fast corner on functional paths that the repair had
+# left at 0 ps or more.
 est::set_parasitics_src placement
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+set hold_margin [expr {[info exists ::env(FLU_ECO_HOLD_MARGIN)] ? $::env(FLU_ECO_HOLD_MARGIN) :
+    $::env(HOLD_SLACK_MARGIN)}]
+puts "eco: hold margin $hold_margin ps"
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
     puts "eco: hold repair stopped, $message"
 }
 
@@ -163,13 +169,13 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buff
 set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
 set added 0
 foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    -slack_max $hold_margin] {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
     for {set stage 0} {$stage < 6} {incr stage} {
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
-        if {$hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 50} break
+        if {$hold >= $hold_margin || $setup < 50} break
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         set dbu [$block getDbUnitsPerMicron]
         insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] \

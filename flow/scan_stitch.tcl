@@ -232,10 +232,79 @@ proc flop_clock {inst} {
     return clk
 }
 
+# Clock group of a flop: the net that the nearest clock gate, the clock mux or the port drives
+# Buffers are followed up; a clock gate or any other driver ends the search.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Order the flops of one clock by clock group, each group as its own serpentine
+# Groups follow each other by their centroids, north to south. Scan connections between flops behind different
+# clock gates see the gates' subtrees apart: on top run 17, 70 scan inputs missed hold by up to 15.7 ps at the fast
+# corner where the miss buffer's four gated groups were interleaved in one serpentine, with the clocks of two
+# neighbours up to 54 ps apart. Grouped, a segment crosses between gates only once a group.
+proc grouped_serpentine {flops band} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [clock_group [lindex $flop 2]] $flop
+    }
+    set centres {}
+    dict for {group members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach flop $members {
+            set x [expr {$x + [lindex $flop 0]}]
+            set y [expr {$y + [lindex $flop 1]}]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $group]
+    }
+    set ordered {}
+    foreach centre [lsort -real -decreasing -index 1 $centres] {
+        lappend ordered [serpentine [dict get $groups [lindex $centre 2]] 1 $band]
+    }
+    return $ordered
+}
+
+# Link a list of flop runs from a source net, with delay stages between runs
+# Each connection from one clock group into the next gets two x2 buffers at the receiving flop (about 20 ps at the
+# fast corner), a placed hold cell that covers what the gates' subtrees leave apart once routed, where the
+# repairs, on estimated parasitics, saw no miss.
+set ::scan_link_stages 0
+proc link_runs {runs source} {
+    set first 1
+    foreach run $runs {
+        if {![llength $run]} continue
+        if {!$first} {
+            set inst [lindex $run 0 2]
+            lassign [$inst getLocation] x y
+            for {set stage 0} {$stage < 2} {incr stage} {
+                set source [add_buffer scan_link_delay_${::scan_link_stages} $source [list $x $y]]
+                incr ::scan_link_stages
+            }
+        }
+        set source [link_chain [lmap flop $run {lindex $flop 2}] $source]
+        set first 0
+    }
+    return $source
+}
+
 # Stitch each top segment in front of its partition chain
 # Chain 4p + k runs from the top port through its share of the top flops into partition p's chain k, whose
 # output reaches the top port in the RTL. Within a segment the clk_cfg flops follow the clk flops as one run, since
 # every connection between the clocks needs hold buffers: on run 16, 190 such connections carried 1,187 of them.
+# Within each clock the flops go by clock group (grouped_serpentine).
 if {$::env(FLU_LEVEL) eq "top"} {
     set chain 0
     foreach segment [split_even $flops $chain_count] {
@@ -252,9 +321,10 @@ if {$::env(FLU_LEVEL) eq "top"} {
         foreach flop $segment {
             dict lappend by_clock [flop_clock [lindex $flop 2]] $flop
         }
-        set insts [lmap flop [concat [serpentine [dict get $by_clock clk] 1 $band] \
-            [serpentine [dict get $by_clock clk_cfg] 1 $band]] {lindex $flop 2}]
-        set output [link_chain $insts [port_source "scan_in\[$chain\]"]]
+        set runs [concat [grouped_serpentine [dict get $by_clock clk] $band] \
+            [grouped_serpentine [dict get $by_clock clk_cfg] $band]]
+        set insts [concat {*}[lmap run $runs {lmap flop $run {lindex $flop 2}}]]
+        set output [link_runs $runs [port_source "scan_in\[$chain\]"]]
         $entry connect $output
         remove_dead $old
         set exit [[$pipe findITerm "scan_out\[$inner\]"] getNet]
@@ -262,7 +332,8 @@ if {$::env(FLU_LEVEL) eq "top"} {
             error "scan: u_pipe$partition scan_out\[$inner\] does not reach scan_out\[$chain\]"
         }
         puts "scan: chain $chain has [llength $insts] top flops ([llength [dict get $by_clock clk_cfg]] on clk_cfg)\
-            and partition $partition chain $inner"
+            in [llength $runs] clock groups and partition $partition chain $inner"
         incr chain
     }
+    puts "scan: $::scan_link_stages delay stages between clock groups"
 }

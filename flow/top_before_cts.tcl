@@ -227,6 +227,9 @@ puts [format "clock: root at %.2f %.2f um, trunk at y = %.2f um, branches at x =
 # and is fed by its own repeated trunk. Loads in the channels between partitions get taps of their own, so that no tap falls
 # inside a partition. The gates get one tap for each column like the registers: with one tap for all gates, the tree
 # builder cloned it for the exception queue's gates 300 um away, and the clone's gates were never balanced.
+# The queue's input register takes a tap of its own where it reaches the column east of pipe 3, since that column's
+# tap is balanced late for exq_ready (flow/top_clock.tcl): on run 17 its flops there lay 52.9 to 55.1 ps from the
+# mean of the registers on port paths (50 allowed) and gave the six clock slew misses.
 set ::top_clock_taps {}
 set pipe_width [lindex $::floorplan(pipe_size) 0]
 set channels [list [expr {($core_x0 + [lindex $::floorplan(pipe_x) 0]) / 2}]]
@@ -243,6 +246,10 @@ foreach kind {gates registers} {
         if {$y < $pin_y} {
             set distances [lmap channel $channels {expr {abs($channel - $x)}}]
             set name clock_${kind}_channel[lsearch -real $distances [tcl::mathfunc::min {*}$distances]]
+            if {$name eq "clock_registers_channel4" &&
+                [string match {u_exq.arriving_record*} [[$iterm getInst] getName]]} {
+                set name clock_registers_queue_input
+            }
         } else {
             set name clock_${kind}[expr {$x < $west_x ? 0 : ($x < $centre_x ? 1 : ($x < $east_x ? 2 : 3))}]
         }

@@ -53,6 +53,8 @@ export SLEW_MARGIN = 20
 # paths into the partitions are timed through their views. With 10 ps, 5,005 of the top's endpoints fell
 # inside the margin, and hold repair stopped at its buffer limit (RSZ-0060) after 9,990 buffers.
 export HOLD_SLACK_MARGIN = 0
+# The ECO on the routed layout repairs hold to 5 ps: its estimates miss the routed clock wires (flow/eco.tcl)
+export FLU_ECO_HOLD_MARGIN = 5
 export PRE_CTS_TCL = $(FLU_ROOT)/flow/top_before_cts.tcl
 export POST_CTS_TCL = $(FLU_ROOT)/flow/top_after_cts.tcl
 
