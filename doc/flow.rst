@@ -54,7 +54,11 @@ that the port budgets count from the built tree, and then repairs setup and hold
 At the top, ``flow/top_before_cts.tcl`` lays the H-tree and the taps, and ``flow/top_after_cts.tcl`` hangs the SRAM
 clock pins on register leaves, splits clock leaves whose slew is over 50 ps, delays each group of registers (a
 register tap or one clock gate) with a chain of ``BUFx2`` until its mean latency meets the partitions' registers, and
-repairs. The tree builder clones the driver of a listed net whose loads lie apart unless the driver is fixed, and the
+repairs. Two groups aim apart (``clock_group_offsets`` in ``flow/top_clock.tcl``): the tap of the column east of pipe
+3, which clocks the exception queue's output registers, pointers and count, 30 ps late for ``exq_ready``, and the
+configuration clock's tap 25 ps early for the flow's mixed corner latency. The queue's input register, whose flops
+reach into that column, takes a tap of its own there (``clock_registers_queue_input``): on the late tap, run 17's
+flops lay 52.9 to 55.1 ps from the mean of the registers on port paths (50 allowed). The tree builder clones the driver of a listed net whose loads lie apart unless the driver is fixed, and the
 clone keeps the driver's input net, so a delay chain inserted later ahead of the tap passes it by: in runs 15 and 16
 a clone of ``clock_registers3`` clocked three registers about 220 ps early (run 9's clone was not traced). The register taps are
 therefore fixed while the tree is built, and ``flow/top_after_cts.tcl`` stops if one was cloned. While timing is
@@ -85,7 +89,14 @@ repeater driving 102 um of M2 in 138 ps, and missed setup by 116 ps. The detaile
 ``make eco-top`` and ``make eco-pipe`` run ``flow/eco.tcl`` on the routed level: it extracts the routed wires, holds
 the clock drivers, repairs slew at the top (with ``test_mode`` free), setup and hold (at most 5% of the cells
 added), upsizes every driver whose routed slew is over 80% of the 320 ps limit, locks every cell that has not changed
-while the new ones are legalized, and routes all signal nets again, globally and in detail. During the repairs the
+while the new ones are legalized, and routes all signal nets again, globally and in detail. The top's hold
+repair there aims at 5 ps (``FLU_ECO_HOLD_MARGIN``), since its placement estimates miss the routed clock wires: run
+17's second route read 7 to 8 ps of hold misses on functional paths that the repair had left at 0 ps or more. In the
+partition the ECO first moves the reset register ``block_rst_n`` beside the driver of its clock leaf, because it
+stands by the ``rst_n`` pin and the nearest register leaf's driver lies 90 um away (93.1 ps of clock slew at TT on
+partition run 11, 60 allowed). A clock buffer of its own beside the register cured the slew but clocked it 77.7 ps
+after the mean of the registers on port paths (run 13, 50 allowed); moved, it is clocked like its neighbours and the
+wire falls on its D input, where hold gains. During the repairs the
 nets that they change are estimated from the placement and all others keep their extracted parasitics (on run 16 the
 changed nets kept their old extraction, and a scan connection whose driver's load had been split missed hold by
 12.3 ps once routed). No global route stays open during the repairs: an incremental one kept the old routes of a net
@@ -305,6 +316,14 @@ RTL's own ``ICGx1`` cells with ``SE`` on ``scan_en``.
 * At the top, chain 4p + k runs from ``scan_in[4p+k]`` through its sixteenth of the top's flops (cut by x, north to
   south) into ``u_pipe<p>/scan_in[k]``, through partition p's chain k, and out to ``scan_out[4p+k]``, which the RTL
   already connects. The chains are balanced to one flop, since every partition chain has the same length.
+  Within a segment the ``clk`` flops come first and the ``clk_cfg`` flops follow as one run, and within each clock
+  the flops go one clock group at a time (the net of the nearest clock gate, the clock mux or the port), each group
+  as its own serpentine, the groups north to south by their centroids. Every connection from one group into the
+  next gets two ``BUFx2`` (``scan_link_delay_*``, about 20 ps at the fast corner) placed at the receiving flop. On
+  top run 17 the miss buffer's four gated groups lay interleaved in one serpentine, their clocks up to 54 ps apart
+  once routed, and 70 scan inputs missed hold at sign-off by up to 15.7 ps where the repairs, on estimated
+  parasitics, had seen none. Top run 19 has 438 such stages, and the tree stage added 1,441 hold buffers (run 17:
+  3,319).
 
 A chain must never end on a synchronizer's first stage. The RTL has no synchronizers (every crossing between ``clk``
 and ``clk_cfg`` is timed as a synchronous path), and the partition script moves such a flop one place up its chain if

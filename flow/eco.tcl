@@ -69,6 +69,34 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 set top [expr {$::env(FLU_LEVEL) eq "top"}]
+
+# Move the partition's reset register to its clock leaf
+# The register stands beside the rst_n pin, away from every register cluster: on partition run 11 the nearest
+# register leaf's driver was 90 um away, and sign-off read 93.1 ps of clock slew at the register's clock pin at TT
+# (60 ps allowed). A clock buffer of its own beside the register (run 13) cured the slew, but clocked it 77.7 ps
+# after the mean of the registers on port paths at SS (50 allowed). Beside the leaf's driver it is clocked like the
+# registers around it, and the 90 um of wire fall on its D input from rst_n instead, where hold gains and setup has
+# about 150 ps to spare. It is legalized with the repair's new cells.
+if {$::env(FLU_LEVEL) eq "pipe"} {
+    set register [$block findInst {block_rst_n$_DFF_P_}]
+    if {$register eq "NULL"} {
+        error "eco: no reset register block_rst_n"
+    }
+    set leaf [[$register findITerm CLK] getNet]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    if {$leaf_driver eq ""} {
+        error "eco: the reset register's clock net [$leaf getName] has no driver"
+    }
+    $register setLocation {*}[$leaf_driver getLocation]
+    $register setPlacementStatus PLACED
+    puts "eco: reset register moved beside [$leaf_driver getName], the driver of [$leaf getName]"
+}
+
 if {$top} {
     source $::env(FLU_ROOT)/flow/top_clock.tcl
     hold_clock_tree 1
@@ -241,7 +269,7 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_args
     incr rounds
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
     error "eco: the design has unrouted nets"
 }
 

@@ -251,3 +251,34 @@ and run 9 is the best routed partition so far.
    * - failed checks
      - slack, ir
      - electrical (15 slew pins), clocks (1 pin), sdc (no driving cell on clk), record (not recorded)
+
+Runs 11 to 14: the committed flow, and the reset register's clock
+------------------------------------------------------------------
+
+Run 11 (commit 403d932's flow, from synthesis, eight threads, variant ``p11``) is run 9's grid and SRAM clock with
+the fixes that run 10 was to show: the driving cell on every input, ``clk`` too, the ECO's upsizing of slow drivers,
+and the reset register on the nearest buffered register leaf. Its first route read +24.1 ps of setup and -3.3 ps of
+hold, and the ECO (34 hold buffers, 35 upsizing steps, 6 of 21 drivers left between 256 and 282 ps) +24.7 and
++5.2 ps. Its full sign-off (``--record``, ``-j 4``) passed 25 checks; slack and ir failed only because their pending
+rows had nothing left to hold (setup +25.6 ps, hold +5.2 ps, drop within the 0.8% share), and clocks failed on one
+pin::
+
+    FAIL  clocks       slew/func/TT: 93.084 ps (at most 60), block_rst_n$_DFF_P_/CLK; 1 of 3302 pins over
+
+The tree stage's log shows why: ``reset register: on clknet_leaf_44_clk_regs, driver 90.014 um away``. The register
+stands beside the ``rst_n`` pin, and no register leaf lies nearer, so the leaf search of run 10 found the right leaf
+and the wire is still 90 um long. The fix went into the ECO, on run 11's first route, in three trials:
+
+* Run 12 gave the register a ``BUFx4`` of its own beside it. The new net had been made before the incremental global
+  route started, so it got no guide and stayed unrouted (``eco: the design has unrouted nets``); the buffer now goes
+  in after that start. The same trial, routed, read -10.3 ps of hold from ``rst_n`` to the register's D at FF: the
+  buffer clocks the register about 20 ps later, and the hold repair, on placement estimates, saw no miss.
+* Run 13 added two ``BUFx2`` on the D input to match. The ECO read +22.9 ps of setup and +4.3 ps of hold, and the
+  sign-off passed 27 checks, clock slew among them, but the register was now clocked 77.7 ps after the mean of the
+  registers on port paths at SS (50 allowed)::
+
+      FAIL  clocks       port_skew/func/SS/clk: 0.077742 ns (at most 0.05), block_rst_n$_DFF_P_/CLK at 0.343, mean 0.2652
+                         port_skew/func/TT/clk: 0.065436 ns; port_skew/func/FF/clk: 0.057245 ns
+
+* Run 14 moves the register beside its leaf's driver instead and lets the ECO legalize it, so that it is clocked like
+  the registers around it, and the 90 um fall on its D input, where hold gains and setup has about 150 ps to spare.
