@@ -70,31 +70,46 @@ remove_fillers
 global_route -start_incremental
 set top [expr {$::env(FLU_LEVEL) eq "top"}]
 
-# Move the partition's reset register to its clock leaf
+# Give the partition's reset register a clock buffer of its own
 # The register stands beside the rst_n pin, away from every register cluster: on partition run 11 the nearest
 # register leaf's driver was 90 um away, and sign-off read 93.1 ps of clock slew at the register's clock pin at TT
-# (60 ps allowed). A clock buffer of its own beside the register (run 13) cured the slew, but clocked it 77.7 ps
-# after the mean of the registers on port paths at SS (50 allowed). Beside the leaf's driver it is clocked like the
-# registers around it, and the 90 um of wire fall on its D input from rst_n instead, where hold gains and setup has
-# about 150 ps to spare. It is legalized with the repair's new cells.
+# (60 ps allowed). A buffer beside the register takes the long wire on its input, where no register pin sees its
+# slew. It goes in ahead of the repairs, so that they time the register's new clock, and after the incremental
+# global route has started, which otherwise gives its new net no guide (the first trial left it unrouted).
+# Moving the register beside its leaf instead (run 14) put the 90 um on its D input from rst_n, driven by a hold
+# buffer, and missed setup by 63.3 ps once routed, since the setup repair timed that net on its old extraction.
 if {$::env(FLU_LEVEL) eq "pipe"} {
     set register [$block findInst {block_rst_n$_DFF_P_}]
     if {$register eq "NULL"} {
         error "eco: no reset register block_rst_n"
     }
-    set leaf [[$register findITerm CLK] getNet]
-    set leaf_driver ""
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set leaf_driver [$iterm getInst]
-        }
+    set clock_pin [$register findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_register_clock_buffer]
+    set net [odb::dbNet_create $block reset_register_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: reset register clocked through [$buffer getName] from [$leaf getName]"
+
+    # Delay the register's D input by about as much, to keep its hold from the rst_n pin
+    # The buffer clocked it some 20 ps later at the fast corner, and the repairs below, which time the new wires on
+    # placement estimates, left -10.3 ps of hold on rst_n to the register's D once routed (trial on partition run 11).
+    set data_pin [$register findITerm D]
+    for {set stage 0} {$stage < 2} {incr stage} {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] reset_register_d_delay_$stage]
+        set delayed [odb::dbNet_create $block reset_register_d_delay_${stage}_net]
+        [$delay findITerm A] connect [$data_pin getNet]
+        [$delay findITerm Y] connect $delayed
+        $data_pin disconnect
+        $data_pin connect $delayed
+        $delay setLocation {*}[$register getLocation]
+        $delay setPlacementStatus PLACED
     }
-    if {$leaf_driver eq ""} {
-        error "eco: the reset register's clock net [$leaf getName] has no driver"
-    }
-    $register setLocation {*}[$leaf_driver getLocation]
-    $register setPlacementStatus PLACED
-    puts "eco: reset register moved beside [$leaf_driver getName], the driver of [$leaf getName]"
 }
 
 if {$top} {
