@@ -207,16 +207,21 @@ if {$::env(FLU_LEVEL) eq "pipe"} {
     }
 }
 
+# The instance that drives a net, or an empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # Clock of a flop: clk_cfg if its clock comes through the configuration clock mux
 proc flop_clock {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return clk
         }
@@ -237,12 +242,7 @@ proc flop_clock {inst} {
 proc clock_group {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
     }
