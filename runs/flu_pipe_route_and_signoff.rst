@@ -282,3 +282,34 @@ and the wire is still 90 um long. The fix went into the ECO, on run 11's first r
 
 * Run 14 moves the register beside its leaf's driver instead and lets the ECO legalize it, so that it is clocked like
   the registers around it, and the 90 um fall on its D input, where hold gains and setup has about 150 ps to spare.
+
+Run 14's ECO read -63.3 ps of setup on ``rst_n`` to the moved register once routed: the 90 um lay behind the hold
+buffer ``hold6842`` (``BUFx2``, 110 ps of slew at its output, 151 ps at the register), and the register, now on
+its leaf, was clocked 30 ps before the mean that the ``rst_n`` budget counts from. The setup repair timed that net on
+its old extraction and saw no miss. So run 13 is the partition that ``build/`` signs off and the top's sign-off
+reads, and the ECO keeps its buffer and delay cells. Its recorded sign-off (``-j 4``, with the pending row for the
+register) says OPEN with 27 checks passing: setup +25.1 ps (``upd_way[1]`` to a secret clock gate), hold +4.3 ps at
+FF, drop 0.517% and 0.526%, clock slew 34.8 ps, DRC, LVS and routing clean, 22,496 placed cells. Against the
+partition's earlier runs its flat skew rose, because the reset register, 77.7 ps after the port registers' mean,
+is now the latest sink (``make clock-skew`` on top run 19: 605.4 ps at pipe 1's reset register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - sign-off
+     - run 11
+     - run 13
+     - run 14 (ECO's own timing)
+   * - setup / hold WNS (ps)
+     - +25.6 / +5.2
+     - +25.1 / +4.3
+     - -63.3 / +5.7
+   * - reset register
+     - clock slew 93.1 ps at TT
+     - port skew 77.7 ps at SS
+     - setup -63.3 ps from ``rst_n``
+   * - failed or open checks
+     - clocks (and two stale pending rows)
+     - clocks (open)
+     - not signed off

@@ -166,3 +166,9 @@ placement between the supply pairs. Its final layout carries 297.2 um of trunk w
 segments are 62.8 um on M4 on ``clock_east_repeater1``'s net, 30.9 um on ``clknet_1_1_0_clock_gates1`` and 28.0 um
 on ``clknet_2_3__leaf_clock_gates2``. The rule was therefore taken out of the flow again. The trunk's placement
 between the supply pairs is in the flow but has not been through a routed run.
+
+Top run 19 is the first routed run with the trunk placed between the supply pairs. Its final layout carries
+131.9 um of trunk wire off M6-M7 in 53 segments (``make rule-report``), with 146.6 um of pin access and 76.4 um of
+local links reported apart, on 168 trunk nets; the largest segments listed are 4.5 um on M2 and 4.1 um on M3 on
+``clkbuf_1_0_0_clock_gates1_split_net``, and the 62.8 um run on M4 of run 17's east trunk repeater net is gone. The
+report still fails, so the row stays open with this figure.

@@ -312,7 +312,28 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 48,452 cells, 806,160 um of wire
      - ``flu_top_clock_and_route.rst``
+   * - pipe route 13
+     - flu_pipe
+     - GDS from the ECO's layout (runs 11 and 13), full sign-off OPEN: 27 pass; clocks open (the reset register's
+       port skew)
+     - +25.1
+     - 0
+     - +4.3
+     - 0
+     - 0 (router and DRC)
+     - 22,496 cells, 54.1% util, 320,114 um of wire
+     - ``flu_pipe_route_and_signoff.rst``
+   * - top route 19
+     - flu_top
+     - GDS from the ECO's layout, full sign-off FAIL on a stale pending row only (clocks, whose items all pass): 25 pass incl. ir, drc, lvs, routing; slack, electrical, levels open
+     - -66.9
+     - -559
+     - -3.6 (func and shift)
+     - 0
+     - 0 (router)
+     - 45,964 cells
+     - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7 and 9 and top rows 9, 14 to 17 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7, 9 and 13 and top rows 9, 14 to 17 and 19 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.

@@ -2,31 +2,31 @@ name,figure,value
 flu_pipe,bench_latency_cycles,10
 flu_pipe,bench_lookups_per_cycle,2
 flu_pipe,bench_writes_per_cycle,0.5
-flu_pipe,cell_area_um2,3299.31
+flu_pipe,cell_area_um2,3381.03
 flu_pipe,core_area_um2,29867.7
 flu_pipe,die_area_um2,30619
 flu_pipe,excepted_endpoints,0
 flu_pipe,exceptions,2
-flu_pipe,hold_slack_ns,-0.000536
+flu_pipe,hold_slack_ns,0.004339
 flu_pipe,period_ns,1
-flu_pipe,power_mw,97.0215
-flu_pipe,setup_slack_ns,0.015042
+flu_pipe,power_mw,97.2724
+flu_pipe,setup_slack_ns,0.025066
 flu_pipe,synth_cells,19358
 flu_pipe,timed_endpoints,19781
-flu_pipe,wire_length_um,288256
+flu_pipe,wire_length_um,320114
 flu_top,bench_latency_cycles,10
 flu_top,bench_lookups_per_cycle,2
 flu_top,bench_writes_per_cycle,0.5
-flu_top,cell_area_um2,7830.45
+flu_top,cell_area_um2,7653.77
 flu_top,core_area_um2,189504
 flu_top,die_area_um2,191697
 flu_top,excepted_endpoints,0
 flu_top,exceptions,2
-flu_top,hold_slack_ns,-0.015653
+flu_top,hold_slack_ns,-0.003605
 flu_top,latency_spread_cycles,0
 flu_top,period_ns,1
-flu_top,power_mw,428.288
-flu_top,setup_slack_ns,-0.015864
-flu_top,synth_cells,37166
+flu_top,power_mw,429.531
+flu_top,setup_slack_ns,-0.066853
+flu_top,synth_cells,37165
 flu_top,timed_endpoints,52166
-flu_top,wire_length_um,806160
+flu_top,wire_length_um,805829
