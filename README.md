@@ -65,7 +65,7 @@ in `runs/`. SRAM timing rests on typical-only views, so it is an estimate.
 | router violations, `flu_top` | 0 | 0 (after the ECO's second route; 0 global-route overflow) | top run 19 |
 | DRC, LVS, routing, `flu_top` | clean | clean | top run 19 sign-off |
 | rule report | zero faults | partition clean; top 131.9 um of trunk wire off M6-M7 in 53 segments (open; 297.2 um on run 17) | `make rule-report` on top run 19 and partition run 13 |
-| scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong, and scan_en changes keep the stated idle cycles | `make scan-shift` on the final netlists (top run 17) |
+| scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong, and scan_en changes keep the stated idle cycles | `make scan-shift` on the final netlists (top run 19, partition run 13; run again alone after its first run beside the sign-off was stopped by the out-of-memory killer) |
 | four-state simulation | no control output unknown after reset | pass | `make four-state` on the RTL and the final netlists (top run 19) |
 | pin order | the parser's order of `doc/interface.rst` | 910 south and 158 north pins in order, all on M5 | `make pin-order` on top run 19 |
 | partition utilization | 53% | 53.8% | `make check-targets` |
@@ -82,7 +82,7 @@ size), the review table (`doc/design_review.rst`, including the reviews of the t
 exception queue's column), the protocol model check (`make model`), the reference model (`model/`), the RTL, the
 testbench with coverage and mutants above their bars at both levels, the constraints, both levels routed to GDS with
 the partition's views for the top, the partition's setup, hold and IR drop (run 13), the top's clock slew and port
-skew, IR drop, DRC, LVS and routing (run 19), the pin order, the block targets, the integration notes
+skew, IR drop, DRC, LVS and routing (run 19), the scan chains and four-state simulation on run 19, the pin order, the block targets, the integration notes
 (`doc/integration.rst`), and `make -j 2 signoff` from a clean clone (commit c3beb71).
 
 What is open is listed in `signoff/pending` with its figure: the top's setup (-66.9 ps), hold (-3.6 ps) and slew
