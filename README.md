@@ -88,8 +88,9 @@ skew, IR drop, DRC, LVS and routing (run 19), the scan chains and four-state sim
 What is open is listed in `signoff/pending` with its figure: the top's setup (-66.9 ps), hold (-3.6 ps) and slew
 (17 pins of one net), the partition's reset register (port skew 77.7 ps), flat timing (-95.1 ps setup on the
 partitions' `err_uncorr` outputs into the status counters) and flat clock skew and insertion (146.8 ps, 605.4 ps at
-a partition's reset register), the top's trunk wire off its layers (131.9 um), `make handoff` and the timing-model
-check (both last run on top run 16; not run on run 19). A top sign-off needs about 40 GB, so on this 47 GB machine it
+a partition's reset register), the top's trunk wire off its layers (131.9 um), `make handoff` (on run 19 it writes
+all 22 views and its layout check passes, but it stops on the rule report) and the timing-model check (last run on
+top run 16). A top sign-off needs about 40 GB, so on this 47 GB machine it
 runs alone; `make -j 2 signoff` (about 4 hours) must not share the machine with another sign-off or a detailed route.
 
 ## Tools
