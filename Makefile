@@ -292,17 +292,19 @@ clock-skew-bad: $(CHECKS)/flat_bad/sessions.done
 # The top's final stage starts from it: on top run 16 it took the first route from -83.5 ps of setup and -34.3 ps of
 # hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 61 slew pins left and routing, LVS and DRC clean.
 # (On run 15 it wrote its database after extracting parasitics, which drops the router's patches, and failed the
-# routing check.)
+# routing check.) flow/eco_swap.tcl then makes the SLVT swaps that the ECO chose on its final route's extraction.
 .PHONY: eco-pipe eco-top
 eco-pipe: route-pipe
 	if [ ! $(PIPE_RESULTS)/5_4_eco.odb -nt $(PIPE_RESULTS)/5_2_route.odb ]; then \
 	    $(ORFS_PIPE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    cp $(PIPE_RESULTS)/5_4_eco.odb $(PIPE_RESULTS)/5_route.odb; fi
+	    $(ORFS_PIPE) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap && \
+	    cp $(PIPE_RESULTS)/5_5_eco_swap.odb $(PIPE_RESULTS)/5_route.odb; fi
 
 eco-top: route-top
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; fi
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap && \
+	    cp $(TOP_RESULTS)/5_5_eco_swap.odb $(TOP_RESULTS)/5_route.odb; fi
 
 # Full rebuild and sign-off of both levels, outside CI (hours)
 # Run it as make -j 2 signoff, so that the partition's sign-off runs beside the top's flow.

@@ -84,31 +84,44 @@ The top's global route is resistance-aware for the 2% most critical nets (``ENAB
 ``-critical_nets_percentage 2``), which moves them to the upper, less resistive layers. In run 14 the 630 um path
 from ``rst_n`` to the exception queue's valid register, which the specification clears straight from the pin, had a
 repeater driving 102 um of M2 in 138 ps, and missed setup by 116 ps. The detailed router follows the guides, and
-``flow/eco.tcl`` routes globally again with the same arguments.
+the second global route of ``flow/eco.tcl`` takes the same two settings.
 
-``make eco-top`` and ``make eco-pipe`` run ``flow/eco.tcl`` on the routed level: it extracts the routed wires, holds
-the clock drivers, repairs slew at the top (with ``test_mode`` free), setup and hold (at most 5% of the cells
-added), upsizes every driver whose routed slew is over 80% of the 320 ps limit, locks every cell that has not changed
-while the new ones are legalized, and routes all signal nets again, globally and in detail. The top's hold
-repair there aims at 5 ps (``FLU_ECO_HOLD_MARGIN``), since its placement estimates miss the routed clock wires: run
-17's second route read 7 to 8 ps of hold misses on functional paths that the repair had left at 0 ps or more. In the
-partition the ECO first moves the reset register ``block_rst_n`` beside the driver of its clock leaf, because it
-stands by the ``rst_n`` pin and the nearest register leaf's driver lies 90 um away (93.1 ps of clock slew at TT on
-partition run 11, 60 allowed). A clock buffer of its own beside the register cured the slew but clocked it 77.7 ps
-after the mean of the registers on port paths (run 13, 50 allowed); moved, it is clocked like its neighbours and the
-wire falls on its D input, where hold gains. During the repairs the
-nets that they change are estimated from the placement and all others keep their extracted parasitics (on run 16 the
+``make eco-top`` and ``make eco-pipe`` run ``flow/eco.tcl`` on the routed level, then ``flow/eco_swap.tcl``. The
+ECO extracts the routed wires, holds the clock drivers, repairs slew at the top (with ``test_mode`` free), setup and
+hold (at most 5% of the cells added), upsizes every driver whose routed slew is over 80% of the 320 ps limit, locks
+every cell that has not changed while the new ones are legalized, and routes all signal nets again, globally (with
+the level's share of critical nets, as above) and in detail on the new guides. The top's hold repair there aims at
+5 ps (``FLU_ECO_HOLD_MARGIN``), since its placement estimates miss the routed clock wires: run 17's second route read
+7 to 8 ps of hold misses on functional paths that the repair had left at 0 ps or more. In the partition the ECO
+first gives the reset register ``block_rst_n`` a clock buffer of its own beside it, with two ``BUFx2`` on its D
+input to keep its hold from ``rst_n``: the register stands by the ``rst_n`` pin and the nearest register leaf's
+driver lies 90 um away (93.1 ps of clock slew at TT on partition run 11, 60 allowed). With the buffer the register
+is clocked 77.7 ps after the mean of the registers on port paths at SS (run 13, 50 allowed); moved beside its leaf
+instead (run 14), it missed setup from ``rst_n`` by 63.3 ps. The hold repair and the delay stages after it estimate
+the nets that they change from the placement, while all others keep their extracted parasitics (on run 16 the
 changed nets kept their old extraction, and a scan connection whose driver's load had been split missed hold by
-12.3 ps once routed). No global route stays open during the repairs: an incremental one kept the old routes of a net
-whose pin a repair had moved, and run 17's setup repair stopped with GRT-0703. It sets the cells
-kept out as the flow's stages do: without them, its first trial repaired long wires with ``HB1xp67`` hold cells. Nets
-that share their name with an instance are renamed first (``NAME_net``), because the parasitics file maps both to one
-name and the reader then drops the net's wires (STA-1652). It writes its database before it times the new route,
-because ``extract_parasitics`` drops the router's patches: written after it, run 15's ECO layout failed sign-off's
-routing check with 46,452 markers (minimum area, corner spacing, end-of-line keep-out) and LVS found 11 M2 wires
-missing from its GDS. ``make final-top`` starts from the ECO's layout. On top run 16 the ECO took the first route
-from -83.5 ps of setup and -34.3 ps of hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 1,464 hold
-buffers, and routing, LVS and DRC passed.
+12.3 ps once routed). The slew and setup repairs run before that estimate is switched on, because with it on during
+the incremental global route run 17's setup repair stopped with GRT-0703; the nets that they create therefore have
+no wire until the second route. It sets the cells kept out as the flow's stages do: without them, its first trial
+repaired long wires with ``HB1xp67`` hold cells. Nets that share their name with an instance are renamed first
+(``NAME_net``), because the parasitics file maps both to one name and the reader then drops the net's wires
+(STA-1652). It writes its database before it times the new route, because ``extract_parasitics`` drops the router's
+patches: written after it, run 15's ECO layout failed sign-off's routing check with 46,452 markers (minimum area,
+corner spacing, end-of-line keep-out) and LVS found 11 M2 wires missing from its GDS.
+
+The second route lays long nets anew, so the ECO times it once more: on top run 19 setup went from +4.7 ps on the
+first route's extraction to -66.9 ps at sign-off (the ECO's own extraction of the second route read -66.85 ps). For
+every path that still misses setup, each cell on it that has an SLVT twin (same outline and pins) is swapped to that
+twin, for up to four passes, and a swapped cell that lies on a path missing hold is swapped back. The swaps leave
+every wire in place, so no route follows; they are written to ``5_4_eco_swaps.txt``, and ``flow/eco_swap.tcl``
+makes them on the ECO's database (which this session's extraction has changed) and fails on a cell whose outline
+would change. On run 19's ECO layout a trial swapped 148 cells and took setup from -66.85 to +0.5 ps in the ECO's own
+timing, with hold unchanged at -6.15 ps; SLVT cells may be 28% of the total. Pins over the slew limit after the
+second route are listed in the log; only a new route could mend them. A trial that upsized one such driver and
+routed in detail with the other wires in place stopped at DRT-1231 (a pin without an access point), so the ECO does
+not route a third time. ``make final-top`` starts from the swapped layout. On top run 16 the ECO took the first
+route from -83.5 ps of setup and -34.3 ps of hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 1,464
+hold buffers, and routing, LVS and DRC passed.
 
 Constraints
 -----------

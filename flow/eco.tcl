@@ -263,7 +263,17 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets with new or moved pins"
-global_route -end_incremental
+# The nets take the level's share of critical nets on the upper layers, as in the flow's global route.
+set critical {}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)] &&
+    [regexp -- {-critical_nets_percentage\s+(\S+)} $::env(GLOBAL_ROUTE_ARGS) -> percent]} {
+    set critical [list -critical_nets_percentage $percent]
+}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+    lappend critical -resistance_aware
+}
+puts "eco: second global route with [expr {$critical eq {} ? {no options} : $critical}]"
+global_route -end_incremental {*}$critical
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
@@ -299,3 +309,80 @@ check_placement
 # spacing, minimum width) although the router had ended with none, and LVS found M2 wires missing from its GDS.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 time_routed_layout
+
+# Choose SLVT twins for the cells of the paths that still miss setup on the final route
+# The repairs above time the nets that they create or move on placement estimates or on none, and the second route
+# lays those nets anew: top run 19 lost 71 ps of setup there (+4.7 ps on the first route's extraction, -66.9 ps at
+# sign-off), on long nets into the status counters and the command block. An SLVT cell has the same outline and pins
+# as its LVT twin, so swapping it leaves every wire in place and needs no route. The swaps are written to a list
+# here and made by flow/eco_swap.tcl on the database written above, because this session's extraction has dropped
+# the router's patches from its copy. A swapped cell on a path that misses hold is taken back.
+proc slvt_twin {inst} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[$db_inst isFixed] || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} {
+        return ""
+    }
+    if {![regsub {_ASAP7_75t_L$} [[$db_inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */$twin] 0]
+}
+proc swap_setup_paths {passes} {
+    set swapped [dict create]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+        if {[llength $paths] == 0} break
+        set count 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set inst [get_cells -quiet -of_objects $pin]
+                if {$inst eq ""} continue
+                set twin [slvt_twin $inst]
+                if {$twin eq ""} continue
+                dict set swapped [[sta::sta_to_db_inst $inst] getName] [get_name [get_lib_cells -of_objects $inst]]
+                replace_cell $inst $twin
+                incr count
+            }
+        }
+        puts [format "eco: swap pass %d, %d endpoints below 0, %d cells to SLVT, setup now %.1f ps" $pass \
+            [llength $paths] $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        if {$count == 0} break
+    }
+    return $swapped
+}
+set swapped [swap_setup_paths 4]
+set taken_back 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst eq ""} continue
+        set name [[sta::sta_to_db_inst $inst] getName]
+        if {![dict exists $swapped $name]} continue
+        replace_cell $inst [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+        dict unset swapped $name
+        incr taken_back
+    }
+}
+set list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name master} $swapped {
+    puts $list "$name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+}
+close $list
+puts "eco: [dict size $swapped] cells to SLVT, $taken_back taken back for hold"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Report the pins over the specification's slew limit, which only a new route can mend
+set over 0
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin slew_max] > 320} {
+        incr over
+        if {$over <= 20} {
+            puts [format "eco: slew %.1f ps at %s" [get_property $pin slew_max] [get_full_name $pin]]
+        }
+    }
+}
+puts "eco: $over pins over the 320 ps slew limit after the second route"
