@@ -220,6 +220,15 @@ beside each output register, and it registers a pushed record at its input and c
 push no longer crosses the north strip into the entry gates' early clock. From now on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
+Changes after the freeze, each from a report of the routed top:
+
+* The sequencer's read select is eight kept registers, one for each 16 read data bits (commit 72f080b): one register
+  drove 97 loads across the strip into the command block's read data (top run 16, setup -21.3 ps).
+* The status block registers the 16 corrected and 16 uncorrectable error flags of the four pipes as they arrive and
+  counts them after the register, in the same cycle as before: counted before it, the wire from the east pipes and
+  the count's nine logic levels missed setup into ``uncorrectable_count`` (top run 19: -66.9 ps at sign-off, -95.1 ps
+  in flat timing). The counters, the last-error registers and every output keep their cycle.
+
 Sizes
 ~~~~~
 

@@ -38,6 +38,8 @@ module flu_status (
   logic [EVENTS-2:0] event_seen;
   logic [EVENTS-1:0] counter_enable;
   logic [2:0]        miss_drop_count;
+  logic [3:0][3:0]   corrected_flags;
+  logic [3:0][3:0]   uncorrectable_flags;
   logic [4:0]        corrected_count;
   logic [4:0]        uncorrectable_count;
   logic              corrected_seen;
@@ -90,8 +92,8 @@ module flu_status (
     if (!rst_n) begin
       event_seen <= '0;
       miss_drop_count <= '0;
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
+      corrected_flags <= '0;
+      uncorrectable_flags <= '0;
     end else begin
       event_seen[0] <= table_write;
       event_seen[1] <= insertion;
@@ -100,10 +102,17 @@ module flu_status (
       event_seen[4] <= exception_drop;
       event_seen[5] <= aging_delete;
       miss_drop_count <= ones(miss_drop);
-      corrected_count <= error_ones(err_corr);
-      uncorrectable_count <= error_ones(err_uncorr);
+      corrected_flags <= err_corr;
+      uncorrectable_flags <= err_uncorr;
     end
   end
+
+  // Count the registered error flags
+  // The flags arrive from all four pipes over the width of the block, so they are registered as they come and
+  // counted after the register: counted before it, the wire from the east pipes and the count's nine logic levels
+  // missed setup by 95 ps in flat timing of top run 19.
+  assign corrected_count = error_ones(corrected_flags);
+  assign uncorrectable_count = error_ones(uncorrectable_flags);
 
   assign counter_enable = {event_seen[5:2], |miss_drop_count, event_seen[1:0]};
   assign corrected_seen = |corrected_count;
