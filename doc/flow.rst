@@ -93,11 +93,14 @@ every cell that has not changed while the new ones are legalized, and routes all
 the level's share of critical nets, as above) and in detail on the new guides. The top's hold repair there aims at
 5 ps (``FLU_ECO_HOLD_MARGIN``), since its placement estimates miss the routed clock wires: run 17's second route read
 7 to 8 ps of hold misses on functional paths that the repair had left at 0 ps or more. In the partition the ECO
-first gives the reset register ``block_rst_n`` a clock buffer of its own beside it, with two ``BUFx2`` on its D
-input to keep its hold from ``rst_n``: the register stands by the ``rst_n`` pin and the nearest register leaf's
-driver lies 90 um away (93.1 ps of clock slew at TT on partition run 11, 60 allowed). With the buffer the register
-is clocked 77.7 ps after the mean of the registers on port paths at SS (run 13, 50 allowed); moved beside its leaf
-instead (run 14), it missed setup from ``rst_n`` by 63.3 ps. The hold repair and the delay stages after it estimate
+first gives the reset register ``block_rst_n`` a clock buffer of its own, with two ``BUFx2`` on its D input to keep
+its hold from ``rst_n``: the register stands by the ``rst_n`` pin and the nearest register leaf's driver lies 90 um
+away (93.1 ps of clock slew at TT on partition run 11, 60 allowed). The buffer is fed from the leaf driver's input,
+one level above the leaf, and stands halfway between the leaf driver and the register: partition run 15's sign-off
+reads 42.5 ps of clock slew there and every port register within the port skew (42.1 ps at SS, the reset register
+no longer the outlier). Fed from the leaf itself and placed beside the register (run 13), the buffer clocked it
+77.7 ps after the mean of the registers on port paths at SS (50 allowed); moved beside its leaf instead (run 14),
+the register missed setup from ``rst_n`` by 63.3 ps. The hold repair and the delay stages after it estimate
 the nets that they change from the placement, while all others keep their extracted parasitics (on run 16 the
 changed nets kept their old extraction, and a scan connection whose driver's load had been split missed hold by
 12.3 ps once routed). The slew and setup repairs run before that estimate is switched on, because with it on during

@@ -70,11 +70,14 @@ remove_fillers
 global_route -start_incremental
 set top [expr {$::env(FLU_LEVEL) eq "top"}]
 
-# Give the partition's reset register a clock buffer of its own
+# Give the partition's reset register a clock buffer of its own, fed one level above its leaf
 # The register stands beside the rst_n pin, away from every register cluster: on partition run 11 the nearest
 # register leaf's driver was 90 um away, and sign-off read 93.1 ps of clock slew at the register's clock pin at TT
-# (60 ps allowed). A buffer beside the register takes the long wire on its input, where no register pin sees its
-# slew. It goes in ahead of the repairs, so that they time the register's new clock, and after the incremental
+# (60 ps allowed). A buffer beside the register, fed from the leaf's net (run 13), cured the slew but clocked the
+# register 77.7 ps after the mean of the registers on port paths at SS (50 allowed), the leaf's delay and the
+# buffer's added. So the buffer takes the leaf driver's own input instead, in place of the leaf driver for this one
+# register, and stands halfway between the leaf driver and the register, so that each half of the 90 um is driven by
+# a buffer. It goes in ahead of the repairs, so that they time the register's new clock, and after the incremental
 # global route has started, which otherwise gives its new net no guide (the first trial left it unrouted).
 # Moving the register beside its leaf instead (run 14) put the 90 um on its D input from rst_n, driven by a hold
 # buffer, and missed setup by 63.3 ps once routed, since the setup repair timed that net on its old extraction.
@@ -85,20 +88,34 @@ if {$::env(FLU_LEVEL) eq "pipe"} {
     }
     set clock_pin [$register findITerm CLK]
     set leaf [$clock_pin getNet]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+        error "eco: the reset register's leaf [$leaf getName] has no buffer driving it"
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_register_clock_buffer]
     set net [odb::dbNet_create $block reset_register_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $clock_pin disconnect
     $clock_pin connect $net
-    $buffer setLocation {*}[$register getLocation]
+    lassign [$leaf_driver getLocation] driver_x driver_y
+    lassign [$register getLocation] register_x register_y
+    $buffer setLocation [expr {($driver_x + $register_x) / 2}] [expr {($driver_y + $register_y) / 2}]
     $buffer setPlacementStatus PLACED
-    puts "eco: reset register clocked through [$buffer getName] from [$leaf getName]"
+    puts "eco: reset register clocked through [$buffer getName] from [$parent getName], above [$leaf_driver getName]"
 
-    # Delay the register's D input by about as much, to keep its hold from the rst_n pin
-    # The buffer clocked it some 20 ps later at the fast corner, and the repairs below, which time the new wires on
-    # placement estimates, left -10.3 ps of hold on rst_n to the register's D once routed (trial on partition run 11).
+    # Delay the register's D input, to keep its hold from the rst_n pin
+    # A buffer fed from the leaf clocked it some 20 ps later at the fast corner, and the repairs below, which time the
+    # new wires on placement estimates, left -10.3 ps of hold on rst_n to the register's D once routed (trial on
+    # partition run 11). The two stages stay with the buffer fed from above the leaf (run 15: hold +5.5 ps, clock
+    # slew 42.5 ps at TT, and the register within the port skew).
     set data_pin [$register findITerm D]
     for {set stage 0} {$stage < 2} {incr stage} {
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] reset_register_d_delay_$stage]

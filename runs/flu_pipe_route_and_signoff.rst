@@ -313,3 +313,58 @@ is now the latest sink (``make clock-skew`` on top run 19: 605.4 ps at pipe 1's 
      - clocks (and two stale pending rows)
      - clocks (open)
      - not signed off
+
+Run 15: the reset register's buffer fed one level above its leaf
+---------------------------------------------------------------
+
+Run 13's buffer took its input from the register's leaf net, so the register was clocked after the leaf's own delay,
+the 90 um wire to the buffer and the buffer: 77.7 ps after the port registers' mean. In run 15 the buffer takes the
+leaf driver's input (``clknet_4_13__leaf_clk_regs``, above ``clkbuf_leaf_44_clk_regs``) in place of the leaf driver
+for this register, and stands halfway between the leaf driver and the register, so that the 90 um are driven in two
+halves. The two ``BUFx2`` on the D input stay. Run 15 is run 13's route (variant ``p15``, copied from run 13, whose
+first route is run 11's) with the committed ECO (commit of this record), four threads.
+
+The ECO read +23.7 ps of setup and +5.5 ps of hold after its second route, no pin over the slew limit, and chose no
+SLVT swap. A first attempt at the final stage ran ORFS's ``finish`` target, which saw the status block's RTL change
+of the same day (the partition's file list holds every RTL file) and began to synthesize the partition again; it
+was stopped, the overwritten files up to placement were taken back from run 13 (the new synthesis netlist was
+byte-identical), and ``finish`` ran on the ECO's database.
+
+Its first full sign-off (``-j 4``, recorded) passed 27 checks (setup +25.2 ps, hold +5.5 ps, drop 0.516% and
+0.560%, DRC, LVS and routing clean), and the clocks check passed every item but the
+pending row of run 13, which then had nothing left to hold::
+
+    PASS  clocks items  slew/func/TT: 42.45 ps (at most 60), block_rst_n$_DFF_P_/CLK
+                        port_skew/func/SS/clk: 0.042105 ns (at most 0.05), u_update_receiver.g_secret[0].value[6],
+                        mean 0.2652; 0 of 1065 port registers over (TT 35.6 ps, FF 32.1 ps)
+    FAIL  clocks        nothing fails under the pending row flu_pipe:clocks: remove the row
+
+The row was removed and the sign-off run again, recorded (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - sign-off
+     - run 13
+     - run 15
+   * - setup / hold WNS (ps)
+     - +25.1 / +4.3
+     - +25.2 / +5.5
+   * - IR drop VDD / VSS
+     - 0.517% / 0.526%
+     - 0.516% / 0.560%
+   * - reset register clock slew at TT
+     - 34.8 ps (pass)
+     - 42.5 ps (pass)
+   * - port skew at SS
+     - 77.7 ps (reset register)
+     - 42.1 ps (a secret register)
+
+With the row removed, the recorded sign-off (``-j 4``, ``--record``, ``runs/signoff.csv``) says::
+
+    SIGNOFF PASS flu_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 15 is the partition that ``build/`` signs off (run 13 kept as ``base_r13``); top run 20 was built on run 13's
+views, which differ from run 15's at the reset register only (the ``rst_n`` pin's worst setup arc is 487.4 ps in
+run 15's slow view against 489.0 ps in run 13's; its binding path is not the reset register's).

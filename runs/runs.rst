@@ -323,6 +323,17 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 22,496 cells, 54.1% util, 320,114 um of wire
      - ``flu_pipe_route_and_signoff.rst``
+   * - pipe route 15
+     - flu_pipe
+     - GDS from the ECO's layout (run 13's route, the reset register's buffer fed above its leaf), full sign-off
+       PASS: 28 pass
+     - +25.2
+     - 0
+     - +5.5
+     - 0
+     - 0 (router and DRC)
+     - 22,496 cells, 54.1% util, 320,092 um of wire
+     - ``flu_pipe_route_and_signoff.rst``
    * - top route 19
      - flu_top
      - GDS from the ECO's layout, full sign-off FAIL on a stale pending row only (clocks, whose items all pass): 25 pass incl. ir, drc, lvs, routing; slack, electrical, levels open
@@ -335,5 +346,5 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7, 9 and 13 and top rows 9, 14 to 17 and 19 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7, 9, 13 and 15 and top rows 9, 14 to 17 and 19 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.
