@@ -293,6 +293,8 @@ clock-skew-bad: $(CHECKS)/flat_bad/sessions.done
 # hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 61 slew pins left and routing, LVS and DRC clean.
 # (On run 15 it wrote its database after extracting parasitics, which drops the router's patches, and failed the
 # routing check.) flow/eco_swap.tcl then makes the SLVT swaps that the ECO chose on its final route's extraction.
+# At the top, flow/eco_signoff.tcl then times that layout at the fast corner alone in mode func, as sign-off does,
+# and swaps the capture clock drivers of the endpoints that miss hold (made by flow/eco_swap.tcl again).
 .PHONY: eco-pipe eco-top
 eco-pipe: route-pipe
 	if [ ! $(PIPE_RESULTS)/5_4_eco.odb -nt $(PIPE_RESULTS)/5_2_route.odb ]; then \
@@ -304,7 +306,10 @@ eco-top: route-top
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap && \
-	    cp $(TOP_RESULTS)/5_5_eco_swap.odb $(TOP_RESULTS)/5_route.odb; fi
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=5_6_eco_signoff CORNERS=fast && \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
+	        FLU_SWAP_DB=5_5_eco_swap.odb FLU_SWAP_LISTS=5_6_eco_hold_swaps.txt FLU_SWAP_OUT=5_6_eco_hold.odb && \
+	    cp $(TOP_RESULTS)/5_6_eco_hold.odb $(TOP_RESULTS)/5_route.odb; fi
 
 # Full rebuild and sign-off of both levels, outside CI (hours)
 # Run it as make -j 2 signoff, so that the partition's sign-off runs beside the top's flow.

@@ -1,0 +1,81 @@
+# Hold repair by SLVT swaps of capture clock drivers on the ECO's layout, timed as sign-off times it
+#
+# The ECO (flow/eco.tcl) times the top in mode flow with both corners in one session, where clk_cfg is defined at
+# another point and its latency mixes the corners. Top run 20 therefore left one crossing from clk_cfg to clk 0.6 ps
+# short of hold at FF at sign-off (u_axi.staged_data[127] to u_command.cp_data[127]), which the ECO's own timing did
+# not show, while it showed misses of up to 10.8 ps at the slow corner that sign-off does not have. This stage loads
+# the fast corner alone in mode func, with sign-off's clock definitions, on the ECO's database with the
+# ECO's extraction. For each endpoint that misses hold, the driver of its capture clock pin takes its SLVT twin, which
+# clocks the register a little earlier; the swap is taken back unless the endpoint gains and the corner's worst setup
+# and hold slack do not fall below zero (or below where they were). The swaps keep every outline, pin and wire, and
+# flow/eco_swap.tcl makes them on the database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco_swap.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(CORNERS) ne "fast"} {
+    error "eco_signoff: load the fast corner alone, not '$::env(CORNERS)'"
+}
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(FLU_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner fast $::env(RESULTS_DIR)/5_route_eco.spef
+
+proc slvt_twin {inst} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[$db_inst isFixed] || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} {
+        return ""
+    }
+    if {![regsub {_ASAP7_75t_L$} [[$db_inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */$twin] 0]
+}
+proc clock_driver {register} {
+    foreach pin [get_pins -of_objects $register] {
+        if {[get_name $pin] ne "CLK"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            return [get_cells -of_objects $driver]
+        }
+    }
+    return ""
+}
+proc worst {kind} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
+puts [format "eco_signoff: fast corner, setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+set setup_floor [expr {min(0.0, [worst max])}]
+set hold_floor [expr {min(0.0, [worst min])}]
+set swapped [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    set before [get_property $endpoint slack_min]
+    set register [get_cells -quiet -of_objects $endpoint]
+    if {$register eq "" || [[[sta::sta_to_db_inst $register] getMaster] isBlock]} continue
+    set driver [clock_driver $register]
+    if {$driver eq ""} continue
+    set name [[sta::sta_to_db_inst $driver] getName]
+    set twin [slvt_twin $driver]
+    if {$twin eq "" || [dict exists $swapped $name]} continue
+    set master [get_name [get_lib_cells -of_objects $driver]]
+    replace_cell $driver $twin
+    set after [get_property $endpoint slack_min]
+    if {$after > $before && [worst max] >= $setup_floor && [worst min] >= min($hold_floor, $after)} {
+        dict set swapped $name [get_name $twin]
+        puts [format "eco_signoff: %s hold %.1f -> %.1f ps, %s to SLVT" [get_full_name $endpoint] $before $after \
+            $name]
+    } else {
+        replace_cell $driver [lindex [get_lib_cells */$master] 0]
+    }
+}
+puts [format "eco_signoff: %d capture clock drivers to SLVT; setup %.1f ps, hold %.1f ps" [dict size $swapped] \
+    [worst max] [worst min]]
+set stream [open $::env(RESULTS_DIR)/5_6_eco_hold_swaps.txt w]
+dict for {name master} $swapped {
+    puts $stream "$name $master"
+}
+close $stream
