@@ -119,10 +119,18 @@ twin, for up to four passes, and a swapped cell that lies on a path missing hold
 every wire in place, so no route follows; they are written to ``5_4_eco_swaps.txt``, and ``flow/eco_swap.tcl``
 makes them on the ECO's database (which this session's extraction has changed) and fails on a cell whose outline
 would change. On run 19's ECO layout a trial swapped 148 cells and took setup from -66.85 to +0.5 ps in the ECO's own
-timing, with hold unchanged at -6.15 ps; SLVT cells may be 28% of the total. Pins over the slew limit after the
+timing, with hold unchanged at -6.15 ps; on run 20 the ECO swapped 133 cells (-48.2 to +0.9 ps), and sign-off read
++1.4 ps. SLVT cells may be 28% of the total. Pins over the slew limit after the
 second route are listed in the log; only a new route could mend them. A trial that upsized one such driver and
 routed in detail with the other wires in place stopped at DRT-1231 (a pin without an access point), so the ECO does
-not route a third time. ``make final-top`` starts from the swapped layout. On top run 16 the ECO took the first
+not route a third time. At the top, ``flow/eco_signoff.tcl`` then times the swapped layout as sign-off does: the fast corner alone, in mode
+``func``, with sign-off's clock definitions. The ECO's own timing runs in mode ``flow`` with both corners in one
+session, where ``clk_cfg``'s latency mixes the corners, so it neither sees the crossings from ``clk_cfg`` to ``clk``
+as sign-off does nor can it be trusted there (run 20: it read -10.8 ps at the slow corner where sign-off found hold
+met, and missed the -0.58 ps at FF that sign-off found). For each endpoint that misses hold, the stage swaps the
+driver of its capture clock pin to its SLVT twin, which clocks the register a little earlier, and keeps the swap
+only where the endpoint gains and the corner's worst setup and hold slack hold; ``flow/eco_swap.tcl`` makes the
+swaps (run 21: one leaf driver, -0.6 to +0.4 ps). ``make final-top`` starts from that layout. On top run 16 the ECO took the first
 route from -83.5 ps of setup and -34.3 ps of hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 1,464
 hold buffers, and routing, LVS and DRC passed.
 

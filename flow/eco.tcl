@@ -334,16 +334,7 @@ time_routed_layout
 # as its LVT twin, so swapping it leaves every wire in place and needs no route. The swaps are written to a list
 # here and made by flow/eco_swap.tcl on the database written above, because this session's extraction has dropped
 # the router's patches from its copy. A swapped cell on a path that misses hold is taken back.
-proc slvt_twin {inst} {
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {[$db_inst isFixed] || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} {
-        return ""
-    }
-    if {![regsub {_ASAP7_75t_L$} [[$db_inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
-        return ""
-    }
-    return [lindex [get_lib_cells -quiet */$twin] 0]
-}
+source $::env(FLU_ROOT)/flow/slvt_twin.tcl
 proc swap_setup_paths {passes} {
     set swapped [dict create]
     for {set pass 0} {$pass < $passes} {incr pass} {

@@ -23,16 +23,7 @@ read_sdc $::env(FLU_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner fast $::env(RESULTS_DIR)/5_route_eco.spef
 
-proc slvt_twin {inst} {
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {[$db_inst isFixed] || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} {
-        return ""
-    }
-    if {![regsub {_ASAP7_75t_L$} [[$db_inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
-        return ""
-    }
-    return [lindex [get_lib_cells -quiet */$twin] 0]
-}
+source $::env(FLU_ROOT)/flow/slvt_twin.tcl
 proc clock_driver {register} {
     foreach pin [get_pins -of_objects $register] {
         if {[get_name $pin] ne "CLK"} continue

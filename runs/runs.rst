@@ -344,7 +344,18 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router)
      - 45,964 cells
      - ``flu_top_clock_and_route.rst``
+   * - top route 20
+     - flu_top
+     - GDS from the ECO's layout with its SLVT swaps, full sign-off FAIL: 27 pass incl. levels, ir, drc, lvs,
+       routing, electrical; clocks fail (4 clock pins at 63.9 ps), slack open (hold)
+     - +1.4
+     - 0
+     - -0.6 (func)
+     - 0
+     - 0 (router and DRC)
+     - 45,556 cells, 814,912 um of wire
+     - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7, 9, 13 and 15 and top rows 9, 14 to 17 and 19 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7, 9, 13 and 15 and top rows 9, 14 to 17, 19 and 20 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.

@@ -17,16 +17,16 @@ flu_pipe,wire_length_um,320092
 flu_top,bench_latency_cycles,10
 flu_top,bench_lookups_per_cycle,2
 flu_top,bench_writes_per_cycle,0.5
-flu_top,cell_area_um2,7653.77
+flu_top,cell_area_um2,7671.57
 flu_top,core_area_um2,189504
 flu_top,die_area_um2,191697
 flu_top,excepted_endpoints,0
 flu_top,exceptions,2
-flu_top,hold_slack_ns,-0.003605
+flu_top,hold_slack_ns,-0.000582
 flu_top,latency_spread_cycles,0
 flu_top,period_ns,1
-flu_top,power_mw,429.531
-flu_top,setup_slack_ns,-0.066853
-flu_top,synth_cells,37165
-flu_top,timed_endpoints,52166
-flu_top,wire_length_um,805829
+flu_top,power_mw,429.768
+flu_top,setup_slack_ns,0.001373
+flu_top,synth_cells,37132
+flu_top,timed_endpoints,52276
+flu_top,wire_length_um,814912
