@@ -258,17 +258,17 @@ bumps themselves and in the package, is therefore outside this budget.
      - value
      - from
    * - power of one block at TT
-     - 427.9 mW (0.61 A at 0.7 V)
-     - top run 16 sign-off, on the activity of the testbench's sustained workload
+     - 429.8 mW (0.61 A at 0.7 V)
+     - top run 21 sign-off, on the activity of the testbench's sustained workload
    * - of which each partition
-     - 97.0 mW
-     - partition run 6 sign-off, on the partition's own workload run
+     - 97.3 mW
+     - partition run 15 sign-off, on the partition's own workload run
    * - drop in the top's grid
-     - 1.99% VDD, 1.86% VSS (limit 2.2%)
-     - top run 16 sign-off, worst at a clock buffer in the north strip
+     - 1.87% VDD, 1.47% VSS (limit 2.2%)
+     - top run 21 sign-off, worst VDD at a repeater in the north strip
    * - drop inside a partition
-     - 1.12% VDD, 1.02% VSS (limit 0.8%)
-     - partition run 6 sign-off, open
+     - 0.52% VDD, 0.56% VSS (limit 0.8%)
+     - partition run 15 sign-off
 
 Reserved tracks and keep-outs
 -----------------------------

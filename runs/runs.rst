@@ -355,7 +355,18 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 45,556 cells, 814,912 um of wire
      - ``flu_top_clock_and_route.rst``
+   * - top route 21
+     - flu_top
+     - run 20's ECO layout with the sign-off-timed hold swap, full sign-off OPEN: 28 pass incl. slack, levels,
+       ir, drc, lvs, routing; clocks open (4 clock pins at 63.9 ps)
+     - +1.4
+     - 0
+     - +0.4 (func), +0.6 (shift)
+     - 0
+     - 0 (router and DRC)
+     - 45,556 cells, 814,912 um of wire
+     - ``flu_top_clock_and_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7, 9, 13 and 15 and top rows 9, 14 to 17, 19 and 20 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7, 9, 13 and 15 and top rows 9, 14 to 17 and 19 to 21 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.

@@ -22,7 +22,7 @@ flu_top,core_area_um2,189504
 flu_top,die_area_um2,191697
 flu_top,excepted_endpoints,0
 flu_top,exceptions,2
-flu_top,hold_slack_ns,-0.000582
+flu_top,hold_slack_ns,0.000412
 flu_top,latency_spread_cycles,0
 flu_top,period_ns,1
 flu_top,power_mw,429.768
