@@ -87,7 +87,8 @@ What is open is listed in `signoff/pending` with its figure: the top's clock sle
 at TT, the ECO's second route re-lays the clock leaves), flat timing (-15.8 ps setup into the last-error index,
 -4.7 ps hold on request inputs into the partitions), flat clock skew (140.2 ps at SS), the top's trunk wire off its
 layers (83.4 um), `make handoff` (on run 21 it writes all 22 views and its layout check passes, but it stops on the
-rule report) and the timing-model check. Three top mutants survive the bench (`rtl/flu_write_history.sv:54`, the
+rule report) and the timing-model check (on run 21: setup and hold within 0.01 ps; clock-to-output up to 16.8 ps
+short, and no arcs for the ports on the internally generated `clk_cfg` in func). Three top mutants survive the bench (`rtl/flu_write_history.sv:54`, the
 register file's read clock inverted, `rtl/flu_pipe.sv:214` in pipe 3), 27 of 30 against the bar of 26; they want
 better tests, not yet written. No release has been made: release 1.0 waits for a `make -j 2 signoff` from a clean
 clone of the closed flow. A top sign-off needs about 40 GB, so on this 47 GB machine it runs alone;
