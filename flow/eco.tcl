@@ -129,6 +129,12 @@ if {$::env(FLU_LEVEL) eq "pipe"} {
     }
 }
 
+# Bring the top's far clock leaf drivers onto their registers, ahead of the repairs that time them
+if {$top} {
+    source $::env(FLU_ROOT)/flow/clock_leaves.tcl
+    move_far_leaf_drivers $block 30
+}
+
 if {$top} {
     source $::env(FLU_ROOT)/flow/top_clock.tcl
     hold_clock_tree 1
