@@ -315,20 +315,26 @@ eco-top: route-top
 # Run it as make -j 2 signoff, so that the partition's sign-off runs beside the top's flow.
 # ORFS itself always runs as one job, because its stages write several files in one recipe. A level whose sign-off
 # says FAIL, or an own check that fails and is not listed in signoff/pending, makes it fail.
-# make signoff RELEASE=1 runs both sign-offs with the release bars (signoff run --release --record), on the very
-# build that it has made; then only SIGNOFF PASS at both levels lets it pass.
 SIGNOFF_JOBS ?= 4
-RELEASE ?=
-SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
-SIGNOFF_VERDICTS = PASS $(if $(RELEASE),,OPEN)
 OWN_CHECKS = scan-shift four-state check-targets rule-report flat-timing clock-skew bumps-current pin-order
 
 .PHONY: signoff signoff-pipe signoff-top own-checks bumps bumps-current
 signoff-pipe: final-pipe
-	-$(SIGNOFF) run signoff/flu_pipe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	-$(SIGNOFF) run signoff/flu_pipe.toml --record -j $(SIGNOFF_JOBS)
 
 signoff-top: final-top signoff-pipe
-	-$(SIGNOFF) run signoff/flu_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	-$(SIGNOFF) run signoff/flu_top.toml --record -j $(SIGNOFF_JOBS)
+
+# Release runs on the build that make signoff made
+# signoff run --release compares each level's figures with runs/signoff.csv, which make signoff has just recorded, so
+# it runs in a run of its own after that. Only SIGNOFF PASS at both levels lets it pass.
+.PHONY: release
+release:
+	status=0; \
+	for level in flu_pipe flu_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release/$$level || status=1; \
+	done; \
+	exit $$status
 
 # Bump feed points of the top's drop analysis, from its floorplan
 bumps:
@@ -349,7 +355,7 @@ signoff: own-checks
 	$(PYTHON) -c "import json, sys; \
 	    verdicts = {name: json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in ('flu_pipe', 'flu_top')}; \
 	    print('signoff:', ', '.join(f'{name} {verdict}' for name, verdict in verdicts.items())); \
-	    sys.exit(any(verdict not in '$(SIGNOFF_VERDICTS)'.split() for verdict in verdicts.values()))"
+	    sys.exit(any(verdict not in ('PASS', 'OPEN') for verdict in verdicts.values()))"
 
 # Pin order
 # The routed top is compared with the Pin order section of doc/interface.rst, and the table is a hand-off item.
