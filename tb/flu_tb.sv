@@ -1895,6 +1895,127 @@ module flu_tb;
     test_write_against_insertion(2);
     test_default_change();
     test_secret_change();
+    test_history_window();
+  endtask
+
+  // A miss report handled in the last pair that the write history covers, 15 pairs after its read. Pipe 3 is served
+  // twice while pipes 0 to 2 are empty, so its third report waits for six picks of the other pipes, and four
+  // control-plane writes, each taking an update slot while an insertion waits, hold the picks back by four pairs more.
+  // The key's rows in ways 0, 1 and 3 are full, and one more write fills its way 2 row in the read pair or rewrites the
+  // entry that the row already held. Either way no way is free, so both runs must end alike, with an exception record
+  // or with the report dropped as too old.
+  localparam int HISTORY_SPARE_WAY = 3;
+
+  task automatic history_window_run(input longint base, input int start, input bit filled, input logic [127:0] entry,
+                                    input int spare_index, output bit excepted);
+    logic [95:0] key;
+    logic [127:0] row;
+    logic [63:0] result;
+    logic [31:0] status;
+    longint done_edge;
+    axi_op_t op;
+    int write_ids_used [5];
+    int ids [$];
+    int id;
+    bit ok;
+
+    // Pick a key clear of the spare row and fill its rows
+    do key = random_key(8'd2);
+    while (board.index_of(key, HISTORY_SPARE_WAY) == spare_index);
+    for (int w = 0; w < 4; w++) begin
+      if (w != 2) write_entry(w, board.index_of(key, w), dummy_key(), 9'd7, 1'b1, 1'b0);
+    end
+    if (filled) command(OP_WRITE_MATCH, 2, 0, board.index_of(key, 2), entry);
+    stage_word(entry, 4);
+    exq_received.delete();
+    tick(40);
+
+    // Queue the writes and the lookups at the chosen pair, counted in clk_cfg edges from the base edge.
+    // The second write waits two clk_cfg cycles, so that it takes the update slot five pairs after the first.
+    wait_after_cfg_edge();
+    while ((edge_count - base) % 32 != 2 * start) tick(2);
+    fork
+      begin
+        tick(8);
+        for (int n = 0; n < 5; n++) begin
+          op = new_op(REG_COMMAND, command_word(OP_WRITE_MATCH, (n == 0) ? 2 : HISTORY_SPARE_WAY, 0,
+                                                (n == 0) ? board.index_of(key, 2) : spare_index), 4'hF);
+          if (n == 1) begin
+            op.address_delay = 2;
+            op.data_delay = 2;
+          end
+          op.id = ++write_ids;
+          write_ids_used[n] = op.id;
+          write_queue.push_back(op);
+        end
+      end
+      begin
+        tick(10);
+        for (int n = 0; n < 2; n++) begin
+          send_request(3, random_key(8'd3), 16'h61, id);
+          ids.push_back(id);
+        end
+        send_request(3, key, 16'h62, id);
+        ids.push_back(id);
+        tick(4);
+        for (int n = 0; n < 16; n++) begin
+          for (int p = 0; p < 3; p++) begin
+            send_request(p, random_key(8'(1 + p)), 16'h63, id);
+            ids.push_back(id);
+          end
+        end
+      end
+    join
+
+    // Model the first write once the bus has taken it, then wait for all five
+    while (write_done_id < write_ids_used[0]) tick();
+    model_command_start(OP_WRITE_MATCH, 2, board.index_of(key, 2), entry, write_edge_of[write_ids_used[0]]);
+    while (write_done_id < write_ids_used[4]) tick();
+    wait_command(status, done_edge, ok);
+    if (ok) board.end_write(2 * ROWS + board.index_of(key, 2), done_edge);
+    foreach (ids[i]) wait_result(ids[i], result);
+    tick(60);
+
+    // Read the outcome and clear the rows
+    excepted = 1'b0;
+    foreach (exq_received[i]) begin
+      if (exq_received[i][95:0] == key) excepted = 1'b1;
+    end
+    check_row(2, board.index_of(key, 2), 1, row);
+    for (int w = 0; w < 4; w++) write_entry(w, board.index_of(key, w), '0, 9'd0, 1'b0, 1'b0);
+  endtask
+
+  function automatic string outcome_text(input bit excepted);
+    if (excepted) return "exception";
+    return "dropped";
+  endfunction
+
+  task automatic test_history_window();
+    logic [127:0] entry;
+    int spare_index;
+    longint base;
+    bit excepted_written;
+    bit excepted_filled;
+
+    $display("ordering: a row written in the read pair of a report handled 15 pairs later");
+    set_control(1'b1, 1'b0);
+    entry = {21'd0, 1'b0, 1'b1, 9'd7, dummy_key()};
+    spare_index = $urandom_range(0, 511);
+    command(OP_WRITE_MATCH, HISTORY_SPARE_WAY, 0, spare_index, entry);
+    wait_after_cfg_edge();
+    base = edge_count;
+
+    // Start in 16 consecutive pairs, so that the read pair falls in every slot of the history
+    for (int start = 0; start < 16; start++) begin
+      history_window_run(base, start, 1'b0, entry, spare_index, excepted_written);
+      history_window_run(base, start, 1'b1, entry, spare_index, excepted_filled);
+      $display("ordering: start pair %0d, row written in the read pair %s, row full before %s", start,
+               outcome_text(excepted_written), outcome_text(excepted_filled));
+      if (excepted_written != excepted_filled)
+        report_failure($sformatf("start pair %0d: a row written in the read pair and a row full before differ",
+                                 start));
+    end
+    command(OP_WRITE_MATCH, HISTORY_SPARE_WAY, 0, spare_index, '0);
   endtask
 
   // A control-plane write issued some cycles after a miss that will be inserted. Kind 0 writes the same key in
