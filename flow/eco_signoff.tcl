@@ -19,9 +19,15 @@ if {$::env(CORNERS) ne "fast"} {
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(FLU_SDC)
+
+# Read the parasitics ahead of the constraints
+# The port budgets start at the clock's mean arrival at the port registers, which the constraints take from the
+# timer as they are read. Read before the parasitics, that mean lay 7.4 ps late at the fast corner on top run 22, so
+# this stage timed exq_ready into the exception queue at +5.5 ps of hold where sign-off reads -2.0 ps.
 set_propagated_clock [all_clocks]
 read_spef -corner fast $::env(RESULTS_DIR)/5_route_eco.spef
+read_sdc $::env(FLU_SDC)
+set_propagated_clock [all_clocks]
 
 source $::env(FLU_ROOT)/flow/slvt_twin.tcl
 proc clock_driver {register} {
@@ -42,8 +48,10 @@ puts [format "eco_signoff: fast corner, setup %.1f ps, hold %.1f ps" [worst max]
 set setup_floor [expr {min(0.0, [worst max])}]
 set hold_floor [expr {min(0.0, [worst min])}]
 set swapped [dict create]
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set endpoint [get_property $path_end endpoint]
+# Take the endpoints first, because a swap frees the path ends (OpenROAD aborted in get_property on top run 23)
+set endpoints [lmap path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 \
+    -endpoint_path_count 1] {get_property $path_end endpoint}]
+foreach endpoint $endpoints {
     set before [get_property $endpoint slack_min]
     set register [get_cells -quiet -of_objects $endpoint]
     if {$register eq "" || [[[sta::sta_to_db_inst $register] getMaster] isBlock]} continue
