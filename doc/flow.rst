@@ -100,7 +100,11 @@ one level above the leaf, and stands halfway between the leaf driver and the reg
 reads 42.5 ps of clock slew there and every port register within the port skew (42.1 ps at SS, the reset register
 no longer the outlier). Fed from the leaf itself and placed beside the register (run 13), the buffer clocked it
 77.7 ps after the mean of the registers on port paths at SS (50 allowed); moved beside its leaf instead (run 14),
-the register missed setup from ``rst_n`` by 63.3 ps. The hold repair and the delay stages after it estimate
+the register missed setup from ``rst_n`` by 63.3 ps. At the top the ECO first moves every clock leaf driver that stands more than 30 um from the
+centre of its registers onto that centre (``flow/clock_leaves.tcl``), so that the long wire lies on the driver's
+input and drives one pin: on top run 21 one leaf driver of the miss arbiter's gated clock stood 80 um from its five
+registers, which read 63.9 ps of clock slew at TT after the second route, and with the move (top run 22, ten drivers
+moved) the worst clock pin reads 57.1 ps. The hold repair and the delay stages after it estimate
 the nets that they change from the placement, while all others keep their extracted parasitics (on run 16 the
 changed nets kept their old extraction, and a scan connection whose driver's load had been split missed hold by
 12.3 ps once routed). The slew and setup repairs run before that estimate is switched on, because with it on during
@@ -124,7 +128,11 @@ timing, with hold unchanged at -6.15 ps; on run 20 the ECO swapped 133 cells (-4
 second route are listed in the log; only a new route could mend them. A trial that upsized one such driver and
 routed in detail with the other wires in place stopped at DRT-1231 (a pin without an access point), so the ECO does
 not route a third time. At the top, ``flow/eco_signoff.tcl`` then times the swapped layout as sign-off does: the fast corner alone, in mode
-``func``, with sign-off's clock definitions. The ECO's own timing runs in mode ``flow`` with both corners in one
+``func``, with sign-off's clock definitions, and with the parasitics read before the constraints, because the port
+budgets start at the clock's mean arrival, which the constraints take from the timer as they are read (read first,
+the constraints put ``exq_ready``'s input delay 7.4 ps late on top run 22, and the stage saw +5.5 ps of hold where
+sign-off reads -2.0 ps). The ECO itself still reads them first, so its port paths are timed against shifted budgets.
+The ECO's own timing runs in mode ``flow`` with both corners in one
 session, where ``clk_cfg``'s latency mixes the corners, so it neither sees the crossings from ``clk_cfg`` to ``clk``
 as sign-off does nor can it be trusted there (run 20: it read -10.8 ps at the slow corner where sign-off found hold
 met, and missed the -0.58 ps at FF that sign-off found). For each endpoint that misses hold, the stage swaps the

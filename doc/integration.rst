@@ -326,7 +326,8 @@ Open items
 ----------
 
 The misses below fall under the rows of ``signoff/pending``, and their records are in ``runs/``. They come from the
-sign-off of top run 16 with partition run 6, or from the project's own checks on those layouts.
+sign-off of top run 21 with partition run 15, or from the project's own checks on those layouts. The partition is
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -334,17 +335,16 @@ sign-off of top run 16 with partition run 6, or from the project's own checks on
 
    * - item
      - figure
-   * - ``exq_ready`` budget
-     - up to 13.2 ps short at SS, 23 endpoints
-   * - setup inside the top
-     - -21.3 ps at SS, the command block's read data
-   * - hold inside the top
-     - -12.3 ps at FF on a scan connection between two miss buffers, in both modes
-   * - slew
-     - 61 pins over 320 ps at SS, and 3 clock pins over 60 ps at TT
+   * - clock slew in the top
+     - 63.9 ps at TT on 4 register clock pins against 60 ps (the flow now moves far leaf drivers onto their
+       registers, which cured it in probe runs that are not signed off)
+   * - flat setup
+     - -15.8 ps at SS, pipe 3's ``err_uncorr`` into the last-error index
+   * - flat hold
+     - -4.7 ps at FF on request inputs into the partitions' request registers, in both modes
    * - flat clock skew
-     - 113.2 ps at SS against 100 ps
-   * - partition drop
-     - 1.12% against its 0.8% share
+     - 140.2 ps at SS and 120.9 ps at FF against 100 ps
    * - clock trunk layers
-     - 197.9 um of trunk wire off M6 and M7 in the top (rule report)
+     - 83.4 um of trunk wire off M6 and M7 in the top (rule report)
+   * - timing models
+     - clock-to-output up to 16.8 ps short of flat timing, and no arcs for the ``clk_cfg`` ports in ``func``

@@ -178,3 +178,51 @@ and had the tree builder's tap clone, so its figures (setup -100.8 ps, hold -28.
 those of the flow before top run 16; it ran at six threads where the working tree's runs use eight, so its layout
 differs from run 15's in detail (13 clock pins over the clock slew limit against 1). The commits after it add the
 ECO to ``make final-top`` (about 45 minutes more) and have not been through ``make signoff``.
+
+Seventh attempt (commit 2806b33): release 1.0
+---------------------------------------------
+
+``make -j 2 signoff SIGNOFF_JOBS=8`` ran on a fresh clone with an empty ``HOME``, eight threads at both levels, with
+the ECO stages of both levels and the top's clock leaf fix. It was first started at 14:17 on commit 7b7b194 as
+``make signoff RELEASE=1``, which ran the sign-offs as ``signoff run --record --release``. The command refuses that
+pair (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so the
+partition's sign-off stopped at once. The make was stopped at 15:36 in the top's global route, the Makefile was
+corrected (commit 2806b33: ``make signoff`` records as before, ``make release`` applies the release bars after it), the
+clone was brought to that commit, and ``make -j 2 signoff`` ran again in it from 15:36. It found the partition's
+stages and the top's stages up to the clock tree current and went on from the partition's sign-off and the top's
+global route. Only the Makefile differs between the two commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - finished at
+     - outcome
+   * - partition synthesis to GDS with its ECO, three views
+     - 15:14 (56 min)
+     - built; detailed route 1,239 s at 15.3 GB, ECO 21 min
+   * - partition ``signoff run --record``, beside the top's flow
+     - 15:45
+     - ``SIGNOFF PASS flu_pipe``: 27 passed. The 15 recorded figures equal those that ``runs/signoff.csv`` holds for
+       partition run 15, to the digits it keeps (setup +25.2 ps, hold +5.5 ps, IR drop 0.52% and 0.56%, 22,496 cells), so the
+       record was left unchanged. The clean build at eight threads repeats the working tree's run 15
+   * - partition ``signoff run --release`` (``make release``'s first half, run by hand)
+     - 16:12
+     - ``SIGNOFF PASS flu_pipe: 28 passed``; lock not applicable in a clone outside the project
+   * - top synthesis, floorplan, placement, clock tree
+     - 15:33 (first start)
+     - built
+   * - top global route, then detailed route (second start)
+     - 15:50, 16:34
+     - 0 overflow, 0 violations
+   * - top ECO (ten clock leaf drivers moved, 30.4 to 113.9 um; 3,227 nets with new or moved pins)
+     - stopped at about 19:40
+     - the second detailed route fell from 12,345 violations to 5 by its 33rd iteration and to 2 by its 49th,
+       and then ran on at about 3 minutes an iteration towards its 64th with 2 left; the session had to end first
+
+The top's ECO, final stage and sign-off, the project's own checks and ``make release`` were not reached, so this
+attempt did not run to its end and made no release. Top run 22, the same ECO on run 20's first route, ended its
+second route with 0 violations after 12 iterations, so the slow end here belongs to this layout's 2 violations,
+which were not looked at (the router writes its report only when it ends). The partition's clean build shows that
+``make signoff`` repeats the working tree's partition exactly at eight threads.

@@ -366,6 +366,39 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 45,556 cells, 814,912 um of wire
      - ``flu_top_clock_and_route.rst``
+   * - top route 22
+     - flu_top
+     - run 20's first route with the ECO that moves far clock leaf drivers, sign-off of slack, clocks and electrical
+       only (not recorded): clock slew 57.1 ps, passes; hold fails
+     - +1.0
+     - 0
+     - -2.0 (func and shift, ``exq_ready``)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``flu_top_clock_and_route.rst``
+   * - top route 23
+     - flu_top
+     - run 22's ECO layout with the hold stage timed after the parasitics, same groups (not recorded): clocks
+       pass; hold fails
+     - +1.0
+     - 0
+     - -0.5 (func and shift, request inputs into pipe 1)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``flu_top_clock_and_route.rst``
+   * - pipe clean build
+     - flu_pipe
+     - ``make -j 2 signoff`` from a clean clone (commit 2806b33), eight threads: GDS, recorded sign-off PASS (27
+       pass) and ``signoff run --release`` PASS (28 pass), figures equal to run 15's record
+     - +25.2
+     - 0
+     - +5.5
+     - 0
+     - 0 (router and DRC)
+     - 22,496 cells, 54.1% util
+     - ``make_signoff.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13 and 15 and top rows 9, 14 to 17 and 19 to 21 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with

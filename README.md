@@ -17,8 +17,11 @@ and end cells left out). `doc/images/flu_pipe_routed.png` shows the routed parti
 ## Status
 
 The partition `flu_pipe` is **signed off**: its recorded sign-off (partition run 15) says SIGNOFF PASS with 28
-checks. The top `flu_top`, and so the block, is **not signed off**: its recorded sign-off (top run 21) says SIGNOFF
-OPEN, 28 checks passing and one open, the clock slew at 4 register clock pins (63.9 ps at TT, 60 allowed).
+checks, and `make -j 2 signoff` from a clean clone (commit 2806b33) rebuilt it to the same figures and passed both its
+recorded sign-off and `signoff run --release`. The top `flu_top`, and so the block, is **not signed off**: its
+recorded sign-off (top run 21) says SIGNOFF OPEN, 28 checks passing and one open, the clock slew at 4 register clock
+pins (63.9 ps at TT, 60 allowed). No release has been made yet, because the clean build's top did not finish in its
+session (see below).
 
 The RTL is frozen at commit f21b45c, with two later changes, each from a report (`doc/plan.rst`): the sequencer's
 read select is eight kept registers (commit 72f080b), and the status block registers the pipes' error flags as they
@@ -34,14 +37,30 @@ the ECO, the ECO's SLVT swaps on its second route (133 cells; setup -48.2 to +0.
 hold stage timed as sign-off times it (`flow/eco_signoff.tcl`, one swap). Its recorded sign-off (`-j 8`,
 `runs/signoff.csv`) passes setup (+1.4 ps) and hold (+0.4 ps) in both modes at every corner, slew, IR drop (1.87%
 and 1.47% against 2.2%), DRC, LVS, routing, levels (the partition's PASS), the RTL comparison, equivalence, gate
-simulation and mutants. Open is the clock slew at the miss arbiter's `winner` registers: the ECO's second route lays
-every wire again, the clock leaves' among them (run 19's clock slew passed); an SLVT leaf driver gave 63.1 ps, so
-the fix is a second route that keeps the clock wires.
+simulation and mutants. Open is the clock slew at the miss arbiter's `winner` registers, whose leaf driver the tree
+builder had left 80 um away from them.
 
-`make -j 2 signoff` has run to its end from a clean clone once (commit c3beb71, 4 h 05 min; `runs/make_signoff.rst`)
-and has not been repeated on the flow of the last sessions: the figures here come from the runs named, built stage by
-stage with the committed scripts. The misses are listed in `signoff/pending`. Figures name their run; the records are
-in `runs/`. SRAM timing rests on typical-only views, so it is an estimate.
+Since run 21 (commit 7b7b194 and later), the top's ECO moves every clock leaf driver that stands more than 30 um from
+its registers onto them (`flow/clock_leaves.tcl`), and the hold stage reads the parasitics before the constraints,
+whose port budgets start at the clock's mean arrival. Two probes on run 20's first route, each signed off for the
+groups slack, clocks and electrical only and not recorded, show the effect (`runs/flu_top_clock_and_route.rst`):
+top run 22 cures the clock slew (57.1 ps, no pin over) but misses hold by 2.0 ps on `exq_ready` into the exception
+queue, and top run 23 (the corrected hold stage) misses hold by 0.5 ps on 13 request inputs into pipe 1's view.
+Neither is a recorded sign-off, so run 21 stays the top of record.
+
+### Clean build
+
+`make -j 2 signoff SIGNOFF_JOBS=8` ran on a fresh clone with an empty `HOME` from 14:17 (commit 7b7b194, restarted in
+the same clone on 2806b33, which only corrects the Makefile's release step; `runs/make_signoff.rst`). The partition
+was rebuilt with figures equal to run 15's record, and both `signoff run --record` and `signoff run --release` said
+SIGNOFF PASS. The top was built to its first route with 0 violations; its ECO's second detailed route still held 2
+violations after 49 of its 64 iterations, at about 3 minutes an iteration, when the session had to end, so the top's
+clean build, its sign-off, the own checks and `make release` have not run. Release 1.0 therefore waits for a
+`make -j 2 signoff` and `make release` that run to their end. The only run of `make -j 2 signoff` to its end so far
+is that of commit c3beb71, on an older flow.
+
+The misses are listed in `signoff/pending`. Figures name their run; the records are in `runs/`. SRAM timing rests on
+typical-only views, so it is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -49,7 +68,7 @@ in `runs/`. SRAM timing rests on typical-only views, so it is an estimate.
 | table writes per cycle | 0.5 | 0.5 | bench run `test=workload` |
 | result latency | at most 12 cycles, fixed | 10 cycles, no spread | every bench run |
 | coverage, lines and branches | 90% | top 100% and 99.2%, partition 100% and 100% | `signoff run --only coverage` (CI) |
-| mutants caught | 85% (26 of 30), control 14 of 20 | top 27 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 (three top survivors listed below) | `signoff run` of top run 21 and partition run 15 |
+| mutants caught | 85% (26 of 30), control 14 of 20 | top 27 of 30 and 20 of 20 on run 21; 29 of 30 and 20 of 20 with the testbench of commit 68c9846; partition 30 of 30 and 19 of 20 | `signoff run` of top run 21 and partition run 15; `signoff run --only bench,mutants` on the working tree |
 | setup WNS at SS, `flu_pipe`, routed | 0 or better | +25.2 ps | partition run 15 sign-off |
 | hold WNS at FF, `flu_pipe`, routed | 0 or better | +5.5 ps | partition run 15 sign-off |
 | clock slew and port skew, `flu_pipe` | 60 ps at TT; port registers within 50 ps of their mean | 42.5 ps (the reset register); 42.1 ps at SS | partition run 15 sign-off |
@@ -58,7 +77,7 @@ in `runs/`. SRAM timing rests on typical-only views, so it is an estimate.
 | setup WNS, `flu_top`, routed | 0 or better | +1.4 ps at SS (run 19: -66.9 ps) | top run 21 sign-off |
 | hold WNS, `flu_top`, routed | 0 or better | +0.4 ps at FF in func, +0.6 ps in shift (run 19: -3.6 ps) | top run 21 sign-off |
 | slew, `flu_top` | 320 ps | 0 pins over at every corner (run 19: 17) | top run 21 sign-off |
-| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 63.9 ps at 4 of 9,665 clock pins, the miss arbiter's `winner` registers (open); port skew passes | top run 21 sign-off |
+| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 63.9 ps at 4 of 9,665 clock pins, the miss arbiter's `winner` registers (open); port skew passes. Probes with the leaf drivers moved: 57.1 ps, none over | top run 21 sign-off; runs 22 and 23, `--only clocks` |
 | static IR drop, `flu_top` | 2.2% | 1.87% VDD, 1.47% VSS, with each partition's 97 mW counted | top run 21 sign-off |
 | router violations, `flu_top` | 0 | 0 (after the ECO's second route; 0 global-route overflow) | top run 21 |
 | DRC, LVS, routing, `flu_top` | clean | clean | top run 21 sign-off |
@@ -79,21 +98,20 @@ What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`, with the
 size), the review table (`doc/design_review.rst`, including the reviews of the taller north strip and of the
 exception queue's column), the protocol model check (`make model`), the reference model (`model/`), the RTL, the
 testbench with coverage and mutants above their bars at both levels, the constraints, the partition (SIGNOFF PASS,
-run 15), and at the top: setup, hold, slew, IR drop, DRC, LVS, routing and levels (run 21), the scan chains and
-four-state simulation, the pin order, the block targets, the integration notes (`doc/integration.rst`), and
-`make -j 2 signoff` from a clean clone once (commit c3beb71, on an older flow).
+run 15, rebuilt from a clean clone and passing `signoff run --release`), and at the top: setup, hold, slew, IR drop,
+DRC, LVS, routing and levels (run 21), the scan chains and four-state simulation, the pin order, the block targets,
+and the integration notes (`doc/integration.rst`).
 
 What is open is listed in `signoff/pending` with its figure: the top's clock slew at 4 register clock pins (63.9 ps
-at TT, the ECO's second route re-lays the clock leaves), flat timing (-15.8 ps setup into the last-error index,
--4.7 ps hold on request inputs into the partitions), flat clock skew (140.2 ps at SS), the top's trunk wire off its
-layers (83.4 um), `make handoff` (on run 21 it writes all 22 views and its layout check passes, but it stops on the
-rule report) and the timing-model check (on run 21: setup and hold within 0.01 ps; clock-to-output up to 16.8 ps
-short, and no arcs for the ports on the internally generated `clk_cfg` in func). Three top mutants survive the bench (`rtl/flu_write_history.sv:54`, the
-register file's read clock inverted, `rtl/flu_pipe.sv:214` in pipe 3), 27 of 30 against the bar of 26; they want
-better tests, not yet written. No release has been made: release 1.0 waits for a `make -j 2 signoff` from a clean
-clone of the closed flow. A top sign-off needs about 40 GB, so on this 47 GB machine it runs alone;
-`make -j 2 signoff` (about 5 hours with the ECO stages) must not share the machine with another sign-off or a
-detailed route.
+at TT on run 21; cured in the probes, which miss hold by 0.5 to 2.0 ps instead), flat timing (-15.8 ps setup into the
+last-error index, -4.7 ps hold on request inputs into the partitions), flat clock skew (140.2 ps at SS), the top's
+trunk wire off its layers (83.4 um), `make handoff` (on run 21 it writes all 22 views and its layout check passes,
+but it stops on the rule report) and the timing-model check (on run 21: setup and hold within 0.01 ps;
+clock-to-output up to 16.8 ps short, and no arcs for the ports on the internally generated `clk_cfg` in func). One
+top mutant survives the bench of commit 68c9846 (the stamp register file's read clock inverted, which reads the same
+word half a cycle early in an update slot; argued equivalent, not proved). No release has been made (see Clean
+build). A top sign-off needs about 40 GB, so on this 47 GB machine it runs alone; `make -j 2 signoff` (5 hours or
+more with the ECO stages) must not share the machine with another sign-off or a detailed route.
 
 ## Tools
 
@@ -111,6 +129,7 @@ Debian package `rumur` and a C compiler.
 | `make final-pipe`, `make abstract-pipe` | the partition routed to GDS, and its LEF and one Liberty view per corner for the top |
 | `make cts-top`, `make grt-top`, `make final-top` | the top's clock tree, global route and final stage |
 | `make -j 2 signoff` | every level rebuilt to GDS, `signoff run --record` on each, and the project's own checks (hours, outside CI) |
+| `make release` | after `make signoff`, `signoff run --release` on the same build at each level, into `build/signoff/release/` |
 | `make scan-shift`, `four-state`, `check-targets`, `rule-report`, `flat-timing`, `clock-skew`, `pin-order` | the project's own checks on the final layouts, each with a `-bad` twin that must fail |
 | `make handoff`, `make model-check` | the views for chip integration in `build/handoff/` and the check of the top's timing models (`doc/flow.rst`) |
 | `make model` | Murphi model check of the table-update protocol, about 20 minutes, outside CI |
