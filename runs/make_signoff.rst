@@ -217,9 +217,10 @@ global route. Only the Makefile differs between the two commits.
      - 15:50, 16:34
      - 0 overflow, 0 violations
    * - top ECO (ten clock leaf drivers moved, 30.4 to 113.9 um; 3,227 nets with new or moved pins)
-     - stopped at about 19:40
-     - the second detailed route fell from 12,345 violations to 5 by its 33rd iteration and to 2 by its 49th,
-       and then ran on at about 3 minutes an iteration towards its 64th with 2 left; the session had to end first
+     - stopped at 19:14
+     - the second detailed route fell from 12,345 violations to 5 by its 33rd iteration and to 2 by its 49th
+       (about 18:50), and its 50th iteration had reached 30% after 32 minutes, towards a last iteration of 64; the
+       make was stopped so that the session could land
 
 The top's ECO, final stage and sign-off, the project's own checks and ``make release`` were not reached, so this
 attempt did not run to its end and made no release. Top run 22, the same ECO on run 20's first route, ended its

@@ -54,8 +54,8 @@ Neither is a recorded sign-off, so run 21 stays the top of record.
 the same clone on 2806b33, which only corrects the Makefile's release step; `runs/make_signoff.rst`). The partition
 was rebuilt with figures equal to run 15's record, and both `signoff run --record` and `signoff run --release` said
 SIGNOFF PASS. The top was built to its first route with 0 violations; its ECO's second detailed route still held 2
-violations after 49 of its 64 iterations, at about 3 minutes an iteration, when the session had to end, so the top's
-clean build, its sign-off, the own checks and `make release` have not run. Release 1.0 therefore waits for a
+violations after 49 of its 64 iterations, and its 50th iteration had run 32 minutes when the make was stopped at
+19:14 so that the session could land, so the top's clean build, its sign-off, the own checks and `make release` have not run. Release 1.0 therefore waits for a
 `make -j 2 signoff` and `make release` that run to their end. The only run of `make -j 2 signoff` to its end so far
 is that of commit c3beb71, on an older flow.
 
