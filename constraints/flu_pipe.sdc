@@ -53,6 +53,13 @@ if {![info exists ::env(FLU_ABSTRACT)] || !$::env(FLU_ABSTRACT)} {
 }
 set_load 10 [all_outputs]
 
+# Output transition at the pin
+# The kit's 320 ps limit holds at cell pins only, so nothing bounded the slew at an output port. The north outputs
+# reach their pins over 90 to 160 um of wire past the macros, and partition run 17 left 80 of its 376 outputs over
+# 250 ps at this 10 fF, up to 408 ps (hit_index[1], a BUFx2 port buffer 140 um from its pin). Through the views, top
+# run 25 then read 48 pins over 320 ps on those nets right at the partition's pins, which the top cannot mend.
+set_max_transition 320 [all_outputs]
+
 # Port budgets
 set outside [at_mean_arrival clk]
 set half [expr {$period / 2}]

@@ -97,7 +97,8 @@ the second global route of ``flow/eco.tcl`` takes the same two settings.
 
 ``make eco-top`` and ``make eco-pipe`` run ``flow/eco.tcl`` on the routed level, then ``flow/eco_swap.tcl``. The
 ECO extracts the routed wires, holds the clock drivers, repairs slew at the top (with ``test_mode`` free), setup and
-hold (at most 5% of the cells added), upsizes every driver whose routed slew is over 80% of the 320 ps limit, locks
+hold (at most 5% of the cells added), upsizes every driver whose routed slew at a cell pin or an output port is over
+80% of the 320 ps limit, locks
 every cell that has not changed while the new ones are legalized, and routes all signal nets again, globally (with
 the level's share of critical nets, as above) and in detail on the new guides. The top's hold repair there aims at
 5 ps (``FLU_ECO_HOLD_MARGIN``), since its placement estimates miss the routed clock wires: run 17's second route read
@@ -184,7 +185,11 @@ stops on a clock created there. In ``func``, ``test_mode`` and ``scan_en`` are h
 ``test_mode`` is held (at 1), so capture paths are timed as well. Every cell and net is derated by 5% early and late,
 and the SRAM and register file cells, which have typical views only, by 10%. All inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and all outputs see 10 fF. The abstract is written from the same file with ``FLU_ABSTRACT`` = 1,
-which drops the driving cell because the timing model would count it into every arc.
+which drops the driving cell because the timing model would count it into every arc. The partition's outputs carry
+the kit's 320 ps transition limit at the pin (``set_max_transition``), because the cells' own limit binds cell pins
+only, and the top's first load sits at the partition's pin, where the top cannot mend a slow edge: partition run 17
+left 80 outputs over 250 ps at the pin (up to 408 ps), and top run 25 read 48 pins over the limit on those nets
+(``runs/flu_pipe_output_slew.rst``).
 
 Every port budget is given against ``at_mean_arrival``, so after the clock tree it counts from the mean clock arrival
 at the level's registers. The top's budgets are the specification's. The partition's follow from the top's and from
@@ -282,6 +287,14 @@ back, where the macros have no pins. The slices are flush with the core's north 
 over the macros on M5 and M6. The two ``fakeram_256x64`` action macros face each other across the same channel width
 in the south half, over the result pins. The hash, decoders, compares and request logic fill the rest of the south
 half.
+
+The port buffers of the north outputs stand at the top of the way channel nearest their pins
+(``flow/pipe_after_global_place.tcl``, after global placement and before resizing). Left where the placer pulls them,
+beside the logic in the south half, each drove 90 to 160 um of wire past the macros to its pin, and no driver size
+mends a wire of that resistance (partition run 18: a ``BUFx16f`` still gave 354 ps). With the buffer at the
+channel's top, the long wire ends at a cell input, which resizing repairs with repeaters, and no output is over
+101 ps at its pin (partition run 19). The partition repairs slew to 20% below the limit in every stage
+(``SLEW_MARGIN``), as the top does, because routed wires read slower than each stage's estimate.
 
 The core width follows from the slices, 4 x (2 x 16.72 + 10.584) = 176.15 um. The height then follows from the
 utilization target of 53% (cells and macros over the core)::

@@ -203,13 +203,28 @@ proc drive_ladder {master} {
 }
 proc upsize_slow_drivers {target} {
     set drivers [dict create]
+    # An output port is a load of its net as a cell's input is: the partition's port buffers sat 90 to 160 um from
+    # their pins (partition run 17, up to 408 ps at the pin) while every cell pin stayed under the limit.
+    set loads {}
     foreach pin [get_pins -hierarchical *] {
         if {[get_property $pin slew_max] <= $target} continue
         if {[get_property $pin direction] eq "output"} {
             dict set drivers [get_full_name $pin] $pin
-            continue
+        } else {
+            lappend loads [get_nets -quiet -of_objects $pin]
         }
-        set net [get_nets -quiet -of_objects $pin]
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        if {[get_property $port slew_max] > $target} {
+            set name [[[sta::sta_to_db_port $port] getNet] getName]
+            set net [get_nets -quiet $name]
+            if {$net eq ""} {
+                error "eco: no net $name found for port [get_full_name $port]"
+            }
+            lappend loads $net
+        }
+    }
+    foreach net $loads {
         if {$net eq ""} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             dict set drivers [get_full_name $driver] $driver
@@ -237,7 +252,7 @@ proc upsize_slow_drivers {target} {
 }
 proc net_slew {net} {
     set worst 0.0
-    foreach pin [get_pins -quiet -of_objects $net] {
+    foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst

@@ -52,4 +52,49 @@ if {[llength $port_loads] != 1 || ![string match BUF* [[[lindex $port_loads 0] g
 [lindex $port_loads 0] setLocation [expr {[lindex $spot 0] + round(1.08 * $dbu)}] [lindex $spot 1]
 puts "reset register: port buffer [[lindex $port_loads 0] getName] beside it"
 
+# Move each north output's port buffer to the top of the way channel nearest its pin
+# The placer pulls a port buffer to the logic that drives it, in the south half, and the buffer then drives 90 to
+# 160 um of wire past the macros to its pin: partition run 17 left 80 outputs over 250 ps at the pin, up to 408 ps,
+# which upsizing on the routed layout brought down to 354 ps at best, since the wire itself is the resistance. With the
+# buffer at the channel's top, the long wire ends at a cell input, which resizing repairs with repeaters.
+set channels {}
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    set gap_x0 [expr {[lindex $west 1] + $halo}]
+    set gap_x1 [expr {[lindex $east 0] - $halo}]
+    if {$gap_x1 - $gap_x0 < 2 * $dbu} continue
+    lappend channels [list $gap_x0 $gap_x1 [expr {[lindex $west 2] - round(0.27 * $dbu)}]]
+}
+set die_top [[$block getDieArea] yMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set box [$bterm getBBox]
+    if {[$box yMax] < $die_top - $dbu} continue
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    }
+    if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+        puts "port buffers: [$bterm getName] left, driven by [llength $drivers] cells and not by one port buffer"
+        continue
+    }
+    set buffer [lindex $drivers 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lassign [$buffer getLocation] x y
+    if {abs($x - $pin_x) + abs([$box yMin] - $y) < 40 * $dbu} continue
+    set best ""
+    foreach channel $channels {
+        lassign $channel x0 x1 top
+        set width [[$buffer getMaster] getWidth]
+        set spot_x [expr {min(max($pin_x, $x0), $x1 - $width)}]
+        set distance [expr {abs($spot_x - $pin_x)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $spot_x $top]
+        }
+    }
+    $buffer setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+}
+puts "port buffers: $moved north output buffers moved to the top of the nearest way channel"
+
 source $::env(FLU_ROOT)/flow/after_global_place.tcl

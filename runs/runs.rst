@@ -445,7 +445,41 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router)
      - not measured
      - ``clock_skew.rst``
+   * - pipe route 18
+     - flu_pipe
+     - partition run 17's route, ECO that also upsizes the drivers of output ports over 256 ps: 14 of 85 drivers
+       still over after upsizing (up to 354.3 ps, a BUFx16f); stopped before the second route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
+     - ``flu_pipe_output_slew.rst``
+   * - pipe route 19
+     - flu_pipe
+     - run 15's floorplan and pin placement; north output port buffers at the way channels' tops, 320 ps output
+       transition limit: outputs at most 100.3 ps at the pin; full sign-off (not recorded) FAIL only on electrical,
+       one cell pin at 322.9 ps
+     - +40.7
+     - 0
+     - +6.4
+     - 0
+     - 0 (router and DRC)
+     - 22,118 cells, 54.1% util
+     - ``flu_pipe_output_slew.rst``
+   * - pipe route 20
+     - flu_pipe
+     - run 19 with ``SLEW_MARGIN`` = 20 (commit of this row): full sign-off (not recorded) PASS, 29 pass; IR drop
+       0.52%, clock skew 33.8 ps, port skew 20.7 ps, clock slew 40.2 ps
+     - +19.1
+     - 0
+     - +7.4
+     - 0
+     - 0 (router and DRC)
+     - 22,341 cells, 54.2% util, 316,744 um of wire
+     - ``flu_pipe_output_slew.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
-rows 4 to 7, 9, 13, 15 and 17 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
+rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
 typical-only SRAM views.

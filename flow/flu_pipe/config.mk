@@ -17,6 +17,12 @@ export FLU_RESERVED_LAYER = M6
 export FLU_SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.62
 
+# Repair slew to 20% below the limit in every stage, as the top does
+# Partition run 19 ended its ECO with one pin over 320 ps: an INVx1 drives the 90 um wire up to a north output's
+# port buffer at the top of a way channel, and read 322.9 ps after the second route, which repair had left under
+# the limit on its estimate.
+export SLEW_MARGIN = 20
+
 # Clock tree and routing
 export PRE_CTS_TCL = $(FLU_ROOT)/flow/before_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/before_global_route.tcl
