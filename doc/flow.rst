@@ -350,6 +350,14 @@ centre: the default-action SRAM (``fakeram7_256x32``) 70 um west of it in ``MY``
 (``fakeregfile_128x64``) 60 um east of it in ``R0``, so that all pins face the update arbiter between them. A 10 um
 column east of pipe 3 takes the exception queue. With the first partition this gives a die of 767.6 by 249.75 um.
 
+Before global placement the queue's output side (data, read place, stored flags) is fixed in the column's south rows,
+above its pins (``flow/top_anchors.tcl``), and freed after global placement. Its valid register is fixed two thirds
+of the way up the column instead, at 120.4 um: the specification clears it straight from ``rst_n``, whose pin lies
+west of the north edge's middle, and from the column's south end that path is 632 um long with about 394 ps to cover
+it after the 500 ps port budget, the clock's spread and setup. Top runs 25 to 27 took 388 to 441 ps there and
+missed setup by 27.6 to 52.2 ps at SS after routing (``runs/flu_top_eco_route.rst``). At 120.4 um the reset path is
+about 506 um, and ``exq_ready`` (550 ps budget) and the ``exq_valid`` pin (550 ps) each have about 120 um of wire.
+
 The south edge carries, for each pipe 0 to 3, the request and result ports at the partition pins' positions, and then
 ``exq_valid``, ``exq_ready`` and ``exq_data`` LSB first from the end of pipe 3's pins to the east corner (910 pins).
 The north edge has ``clk`` at its centre, the AXI4-Lite ports and resets on both sides of it at 0.192 um, and each

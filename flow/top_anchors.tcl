@@ -23,12 +23,16 @@ set anchors {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    foreach pattern {u_exq.exq_data* u_exq.exq_valid* u_exq.read_place* u_exq.stored*} {
+    foreach pattern {u_exq.exq_data* u_exq.read_place* u_exq.stored*} {
         if {[string match $pattern $name]} {
             lappend anchors $inst
             break
         }
     }
+}
+set valid [$block findInst {u_exq.exq_valid$_SDFF_PN0_}]
+if {$valid eq "NULL"} {
+    error "anchors: no u_exq.exq_valid register"
 }
 if {[llength $anchors] < 100} {
     error "anchors: [llength $anchors] flops of the exception queue's output side found"
@@ -48,3 +52,16 @@ foreach inst $anchors {
 }
 puts [format "anchors: %d flops of the exception queue fixed up to y = %.2f um" [llength $anchors] \
     [expr {double($y + $row) / $dbu}]]
+
+# Fix the valid register two thirds of the way up the column
+# The specification clears it straight from rst_n, whose pin is west of the north edge's middle, 632 um away from the
+# column's south end. That path has about 394 ps after the port budget, the clock's spread and setup, and it took
+# 388 to 441 ps on top runs 25 to 27 (-27.6 to -52.2 ps at SS after routing). Its other inputs have room: exq_ready
+# comes from the south edge below the column with 550 ps of budget, and its output pin has 550 ps too, so about 114 um
+# up the column cuts the reset path to about 506 um and leaves those two paths about 120 um of wire each.
+set valid_y [expr {$origin_y + (round(([lindex $::floorplan(pipe_y) 0] + 2.0 / 3 * $pipe_height) * $dbu) - $origin_y) / \
+    $row * $row}]
+$valid setLocation $x0 $valid_y
+$valid setPlacementStatus FIRM
+puts [format "anchors: u_exq.exq_valid fixed at (%.2f, %.2f) um" [expr {double($x0) / $dbu}] \
+    [expr {double($valid_y) / $dbu}]]

@@ -479,6 +479,41 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 22,341 cells, 54.2% util, 316,744 um of wire
      - ``flu_pipe_output_slew.rst``
+   * - top route 26
+     - flu_top
+     - run 25's first route, ECO with a 25 ps setup guard band by sizing alone: the worst path went +2.0 to +6.5 ps
+       before the second route and -41.4 ps after it (by hand: -46.6 ps on ``rst_n`` into ``u_exq.exq_valid``);
+       stopped after the ECO
+     - -41.4 (ECO)
+     - -41.4 (ECO)
+     - -13.0 (ECO)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``flu_top_eco_route.rst``
+   * - top route 27
+     - flu_top
+     - run 25's tree, partition run 19's views, setup repaired to 40 ps at global route: +0.6 ps there after hold
+       repair, -52.2 ps by hand on the first route; ECO keeping the untouched nets' wires stopped at 2.9 million
+       router violations
+     - -46.5 (first route)
+     - -58.4 (first route)
+     - -22.1 (first route)
+     - 0
+     - stopped
+     - not measured
+     - ``flu_top_eco_route.rst``
+   * - top route 29
+     - flu_top
+     - run 25's floorplan, the queue's valid register two thirds up its column: ``rst_n`` into it +61.2 ps by hand
+       on the first route (run 25: +1.4 ps); first route timed on partition run 20's views after a build on run 19's
+     - -60.9 (first route)
+     - -264.9 (first route)
+     - -11.8 (first route)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``flu_top_eco_route.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
