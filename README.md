@@ -34,14 +34,23 @@ changes, each from a report (`doc/plan.rst`): the sequencer's read select as eig
 status block's error flags registered as they arrive (8ff4f90), and the last-error index decoded from registered
 flags and miss indexes (124ee36).
 
-The flow after the clean build's commit (0b4b8a3 to f1f54c8) balances the partition's clock tree, measures the
-partition's output timing through its wires in its views, rebalances the top's clock on the first route's extraction
-and spaces the trunk nets. It was run as partition run 17 and top run 25 (`runs/clock_skew.rst`) but not yet as a
-clean build. Partition run 17's full sign-off (not recorded) says SIGNOFF PASS with 29 checks. Top run 25 brings the
-flat clock skew from 140.2 ps (run 21) to 83.9 ps at SS (82.4 ps at FF), with flat hold met in `func`. It misses
-flat setup by 13.3 ps into pipe 3's secret clock gate, its ECO ended at -27.9 ps of setup with 48 pins over the slew
-limit, and it has no sign-off, because
-the out-of-memory killer stopped its final stage beside the clean build's sign-off before the GDS was written.
+The flow after the clean build's commit (0b4b8a3 to 0da611d) balances the partition's clock tree, measures the
+partition's output timing through its wires in its views, rebalances the top's clock on the first route's
+extraction, spaces the trunk nets, buffers the partition's north outputs at the tops of its way channels, and fixes
+the exception queue's valid register two thirds up its column. It has been run in pieces but not yet as a clean
+build:
+
+- Partition run 20 (run 15's floorplan, commit 957bffd's flow): no output over 101 ps at its pin (run 17: 80 over
+  250 ps, up to 408 ps), and its full sign-off (a probe, not recorded) says SIGNOFF PASS with 29 checks (setup
+  +19.1 ps, hold +7.4 ps, IR drop 0.52%) (`runs/flu_pipe_output_slew.rst`).
+- Top run 25 brings the flat clock skew from 140.2 ps (run 21) to 83.9 ps at SS (82.4 ps at FF), with flat hold met
+  in `func` (`runs/clock_skew.rst`). It misses flat setup by 13.3 ps into pipe 3's secret clock gate, and its ECO
+  ended at -27.9 ps of setup with 48 pins over the slew limit, all of them at partition outputs.
+- Top runs 25 to 27 missed setup by 27.6 to 52.2 ps on `rst_n` into `u_exq.exq_valid`, which the specification
+  clears straight from the pin 632 um away; the ECO's second route lays that path anew each time. Top run 29, with
+  the register moved up its column, reads +61.2 ps there on its first route (`runs/flu_top_eco_route.rst`). That
+  run was built on partition run 19's views and timed on run 20's, so its other misses at the update inputs
+  (-60.9 ps) do not stand for a clean build, and it has no sign-off.
 
 The misses are listed in `signoff/pending`. Figures name their run; the records are in `runs/`. SRAM timing rests on
 typical-only views, so it is an estimate. The table gives the clean build of commit 5ee39d1 unless it names another
@@ -54,14 +63,14 @@ run.
 | result latency | at most 12 cycles, fixed | 10 cycles, no spread | every bench run |
 | coverage, lines and branches | 90% | top 100% and 99.2%, partition 100% and 100% | clean build sign-off; `signoff run --only coverage` (CI) |
 | mutants caught | 85% (26 of 30), control 14 of 20 | top 29 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 | clean build sign-off |
-| setup WNS at SS, `flu_pipe`, routed | 0 or better | +36.5 ps (partition run 17: +31.9 ps) | clean build sign-off |
-| hold WNS at FF, `flu_pipe`, routed | 0 or better | +6.0 ps (partition run 17: +8.0 ps) | clean build sign-off |
+| setup WNS at SS, `flu_pipe`, routed | 0 or better | +36.5 ps (partition run 20: +19.1 ps) | clean build sign-off |
+| hold WNS at FF, `flu_pipe`, routed | 0 or better | +6.0 ps (partition run 20: +7.4 ps) | clean build sign-off |
 | clock slew and port skew, `flu_pipe` | 60 ps at TT; port registers within 50 ps of their mean | 31.3 ps; 41.7 ps at SS | clean build sign-off |
 | static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 0.51% VDD, 0.56% VSS | clean build sign-off |
 | DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 0 DRC markers) | clean build sign-off |
-| setup WNS, `flu_top`, routed | 0 or better | +1.3 ps at SS | clean build sign-off |
+| setup WNS, `flu_top`, routed | 0 or better | +1.3 ps at SS (top runs 25 to 27: -27.6 to -52.2 ps on `rst_n` into the queue's valid register after the ECO; run 29: +61.2 ps there on its first route) | clean build sign-off; `runs/flu_top_eco_route.rst` |
 | hold WNS, `flu_top`, routed | 0 or better | +0.4 ps at FF in func and in shift | clean build sign-off |
-| slew, `flu_top` | 320 ps | 17 pins of one net over, 341.5 ps at SS and 359.0 ps at FF (open; run 21: none) | clean build sign-off |
+| slew, `flu_top` | 320 ps | 17 pins of one net over, 341.5 ps at SS and 359.0 ps at FF (open; run 21: none; top run 25: 48 pins at partition outputs, now buffered in the partition) | clean build sign-off |
 | clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 49.7 ps, none over (run 21: 63.9 ps); port skew passes | clean build sign-off |
 | static IR drop, `flu_top` | 2.2% | 2.47% VDD (open; run 21: 1.87%), 1.52% VSS, with each partition's 97 mW counted | clean build sign-off |
 | router violations, `flu_top` | 0 | 0 (after the ECO's second route; 0 global-route overflow) | clean build |
