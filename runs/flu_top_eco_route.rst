@@ -83,7 +83,10 @@ Attempts
        333.6 ps from the pin (runs 25 to 27: 388.1 to 441.4 ps); the register's worst path is now from ``exq_ready``,
        +37.0 ps; ``u_pipe3/rst_n`` +20.8 ps. The first route misses elsewhere (-60.9 ps into ``u_pipe3/upd_op[0]``),
        because it was built on partition run 19's views and is timed on run 20's, whose setup arcs differ by up to
-       41 ps at the update inputs (``upd_valid``: 93.1 ps in run 19, 134.5 ps in run 20).
+       41 ps at the update inputs (``upd_valid``: 93.1 ps in run 19, 134.5 ps in run 20). The ECO, on run 20's
+       views, repaired that route to +3.1 ps; after its second route it read -18.6 ps on 2 endpoints and +4.2 ps
+       after 15 SLVT swaps, with hold -3.2 ps in mode ``flow`` (before the hold stage at FF) and no pin over the
+       320 ps slew limit (run 25: 48). The stages after the ECO and sign-off were not run.
 
 A clean build times the top on the views of the partition that it merges, from synthesis on. What this record
 leaves open: the ECO's second route still lays every net anew; a global-route margin that hold repair keeps was

@@ -507,11 +507,12 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - flu_top
      - run 25's floorplan, the queue's valid register two thirds up its column: ``rst_n`` into it +61.2 ps by hand
        on the first route (run 25: +1.4 ps); first route timed on partition run 20's views after a build on run 19's
-     - -60.9 (first route)
-     - -264.9 (first route)
-     - -11.8 (first route)
+       (-60.9 ps); ECO on run 20's views: 0 pins over the slew limit; no final stage and no sign-off
+     - +4.2 (ECO)
+     - 0 (ECO)
+     - -3.2 (ECO, mode flow)
      - 0
-     - 0 (router)
+     - 0 (router, both routes)
      - not measured
      - ``flu_top_eco_route.rst``
 

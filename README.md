@@ -49,8 +49,9 @@ build:
 - Top runs 25 to 27 missed setup by 27.6 to 52.2 ps on `rst_n` into `u_exq.exq_valid`, which the specification
   clears straight from the pin 632 um away; the ECO's second route lays that path anew each time. Top run 29, with
   the register moved up its column, reads +61.2 ps there on its first route (`runs/flu_top_eco_route.rst`). That
-  run was built on partition run 19's views and timed on run 20's, so its other misses at the update inputs
-  (-60.9 ps) do not stand for a clean build, and it has no sign-off.
+  run was built on partition run 19's views and timed on run 20's, so its first route's other misses at the update
+  inputs (-60.9 ps) do not stand for a clean build. Its ECO, on run 20's views, ended at +4.2 ps of setup with no
+  pin over the slew limit; its final stage and sign-off were not run.
 
 The misses are listed in `signoff/pending`. Figures name their run; the records are in `runs/`. SRAM timing rests on
 typical-only views, so it is an estimate. The table gives the clean build of commit 5ee39d1 unless it names another
