@@ -117,7 +117,7 @@ Debian package `rumur` and a C compiler.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs the Python packages and runs `make ci` |
-| `make ci` | model tests, `signoff run --only lock,design,bench,coverage` at both levels (mutants at the top), the partition's flow through placement with its checks, `signoff run --early` at both levels |
+| `make ci` | in two lanes side by side (about 14 minutes): model tests and `signoff run --only lock,design,bench,coverage` at both levels (mutants at the top), and the partition's flow through placement with its checks and `signoff run --early` at both levels |
 | `make place-pipe`, `make place-top` | synthesis, floorplan and placement of each level (the top needs the partition's views, `make abstract-pipe`) |
 | `make final-pipe`, `make abstract-pipe` | the partition routed to GDS, and its LEF and one Liberty view per corner for the top |
 | `make cts-top`, `make grt-top`, `make final-top` | the top's clock tree, global route and final stage |
