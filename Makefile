@@ -90,7 +90,7 @@ ABSTRACT_STAGE ?= 6_final
 ABSTRACT_STAMP = $(ABSTRACT)/written_from_$(ABSTRACT_STAGE)
 abstract-pipe: $(if $(filter 6_final,$(ABSTRACT_STAGE)),final-pipe,place-pipe)
 	if [ -f $(ABSTRACT_STAMP) ] && [ $(ABSTRACT_STAMP) -nt $(PIPE_RESULTS)/$(ABSTRACT_STAGE).odb ] && \
-	    [ $(ABSTRACT_STAMP) -nt flow/abstract.tcl ]; then \
+	    [ $(ABSTRACT_STAMP) -nt flow/abstract.tcl ] && [ $(ABSTRACT_STAMP) -nt scripts/model_ports.tcl ]; then \
 	    echo "abstract-pipe: the views of $(ABSTRACT_STAGE) are current"; exit 0; fi; \
 	rm -f $(ABSTRACT)/written_from_*; \
 	for corner in slow fast typical; do \

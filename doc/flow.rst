@@ -1157,6 +1157,18 @@ writer's tables put 10 fF on ``miss_index[10]`` 38.6 ps too early at the fast co
 top with these views, so the top's paths from the partition's outputs were timed early by the same effect. Views
 written from placement keep the writer's tables. Note that a change of the views starts the top again from synthesis.
 
+From the routed partition it also writes each input's setup and hold as tables over the input's transition (0, 40,
+80, 160, 240 and 320 ps, up to the inputs' limit) instead of the writer's single values. The writer times every input
+with a sharp edge, but a slow edge at the pin slows the path behind it: on partition run 20 at the slow corner, a
+155 ps edge at ``upd_way[0]`` costs 21.5 ps of setup into pipe 3's secret clock gate. In the writer's session each
+input is timed at each transition, and the slack that its worst setup and hold paths lose against the sharp edge is
+added to the writer's value (``scripts/model_ports.tcl``), so setup rises and hold falls with the edge. Top run 25,
+timed at the slow corner in ``func`` with partition run 17's views rewritten this way, reads -13.8 ps at
+``u_pipe3/upd_way[0]``, where flat timing reads -13.3 ps and the writer's single values read +2.3 ps; the top's
+repair now sees that path. ``test_mode``, held by case analysis, is not timed and keeps its single values. The
+views' stamp in the ``Makefile`` is also older than ``scripts/model_ports.tcl`` after a change of that script, so the
+views are written again then.
+
 Checks
 ~~~~~~
 

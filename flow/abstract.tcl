@@ -37,17 +37,23 @@ write_timing_model -library_name flu_pipe_$view_corner -cell_name flu_pipe $::en
 # The writer adds a load to the driving cell alone. Most north outputs reach their pins over 20 to 30 fF of wire, and
 # 10 fF at the pin then came out up to 38 ps early at the fast corner (run 15), so the routed views get the measured
 # tables instead. Placement estimates keep the writer's tables.
+# The inputs' setup and hold are measured at each transition up to the inputs' 320 ps limit (below), with the
+# derates that the writer used.
 if {$stage eq "6_final"} {
     source $::env(FLU_ROOT)/scripts/model_ports.tcl
+    set transitions {0 40 80 160 240 320}
+    set input_tables [characterize_input_transitions $transitions]
     unset_timing_derate
     set loads {0 5.76 11.52 23.04 46.08 92.16}
     set outputs [characterize_outputs $loads {read_spef $::env(RESULTS_DIR)/6_final.spef}]
     set rewritten [rewrite_model $::env(FLU_OUT)/flu_pipe_$view_corner.lib $loads $outputs {}]
     puts "abstract: $rewritten outputs timed through their wires"
+    set rewritten [rewrite_input_checks $::env(FLU_OUT)/flu_pipe_$view_corner.lib $transitions $input_tables]
+    puts "abstract: $rewritten input constraints written over the input's transition"
 }
 
 # Give every input the kit's 320 ps transition limit
-# The model's setup and hold values do not depend on the input's slew, and its inputs carried no limit, so the top
+# The writer's setup and hold values do not depend on the input's slew, and its inputs carried no limit, so the top
 # never repaired the slew at a partition pin. On top run 16, 352 pins saw more than 320 ps at the slow corner, up to
 # 982 ps on the update bus, and inside the partition that slew cost up to 69 ps that only flat timing showed.
 proc limit_input_transition {path limit} {

@@ -229,3 +229,124 @@ proc rewrite_model {path loads outputs checks} {
     close $out
     return $changed
 }
+
+# Measure how each input's setup and hold depend on the slew at the input
+# The model writer times every input with a sharp edge and writes its setup and hold as scalars. Inside the partition
+# a slow edge at the pin slows the path behind it: a 155 ps edge at upd_way[0] costs 21.5 ps of setup into pipe 3's
+# secret clock gate (partition run 20 at the slow corner), which the top, timing the partition through its views,
+# never saw. Each input is timed at each transition, and the loss of its worst setup and hold slack from the first
+# transition, which must be the writer's sharp edge, is returned as the change of its margins, by check and edge.
+proc characterize_input_transitions {transitions} {
+    if {[lindex $transitions 0] != 0} {
+        error "model_ports: the first input transition must be 0, the model writer's"
+    }
+    set inputs [all_inputs -no_clocks]
+    set base {}
+    set deltas {}
+    foreach transition $transitions {
+        set_input_transition $transition $inputs
+        foreach port $inputs {
+            set name [get_full_name $port]
+            foreach {check side} {setup max hold min} {
+                foreach edge {rise fall} {
+                    set slack [get_property $port slack_${side}_$edge]
+                    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+                    if {$transition == 0} {
+                        dict set base $name $check $edge $slack
+                        dict set deltas $name $check $edge {}
+                        continue
+                    }
+                    if {![dict exists $base $name $check $edge]} {
+                        error "model_ports: $name has a $side $edge slack at $transition ps but none at 0 ps"
+                    }
+                    # Setup is the period less the input delay and the slack, hold the input delay less the
+                    # slack, so each margin grows by what its slack loses
+                    set change [expr {[dict get $base $name $check $edge] - $slack}]
+                    dict with deltas $name $check { lappend $edge $change }
+                }
+            }
+        }
+        puts "model_ports: inputs timed at $transition ps of transition"
+    }
+    set_input_transition 0 $inputs
+    # An input that is not timed at every transition (test_mode, held by case analysis) keeps the writer's scalars
+    set tables {}
+    set untimed {}
+    dict for {name checks} $deltas {
+        dict for {check edges} $checks {
+            dict for {edge changes} $edges {
+                if {[llength $changes] != [llength $transitions] - 1} {
+                    lappend untimed "$name $check $edge"
+                    continue
+                }
+                dict set tables $name $check $edge [linsert $changes 0 0.0]
+            }
+        }
+    }
+    if {[llength $untimed]} {
+        puts "model_ports: [llength $untimed] input checks not timed at every transition keep their scalars: [join $untimed {, }]"
+    }
+    return $tables
+}
+
+# Write each input's setup and hold as tables over the input's transition
+# Every scalar rise or fall constraint of a setup_rising or hold_rising arc of a measured input becomes a table:
+# the writer's value at the sharp edge plus the measured change at each transition (a slower edge raises setup and
+# lowers hold). Returns the number of constraints rewritten. A constraint of a measured input that can't be read, or
+# no constraint rewritten at all, stops the run; measured inputs without such arcs are named in the log.
+proc rewrite_input_checks {path transitions tables} {
+    set in [open $path]
+    set lines [split [read $in] "\n"]
+    close $in
+    set text {}
+    set pin ""
+    set check ""
+    set pending ""
+    set changed 0
+    set done {}
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        set line [lindex $lines $i]
+        if {[regexp {^\s*cell\s*\(} $line]} {
+            lappend text "  lu_table_template(input_transition) \{" \
+                "    variable_1 : constrained_pin_transition;" "    index_1(\"[number_list $transitions]\");" "  \}"
+        }
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+            set pin $name
+            set check ""
+        } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> kind]} {
+            set check $kind
+        } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            set check ""
+        } elseif {$check ne "" && [dict exists $tables $pin $check] &&
+                  [regexp {^(\s*)(rise|fall)_constraint\(scalar\)\s*\{\s*$} $line -> indent edge]} {
+            set next [lindex $lines [expr {$i + 1}]]
+            set close [lindex $lines [expr {$i + 2}]]
+            if {![regexp {^\s*values\("([-0-9.eE]+)"\);\s*$} $next -> value] || ![regexp {^\s*\}\s*$} $close]} {
+                error "model_ports: unread $edge constraint of $pin in $path"
+            }
+            if {![dict exists $tables $pin $check $edge]} {
+                error "model_ports: $pin has a $check $edge constraint but no measured $edge slack"
+            }
+            set values [lmap change [dict get $tables $pin $check $edge] {expr {$value + $change}}]
+            lappend text "$indent${edge}_constraint(input_transition) \{" \
+                "$indent  index_1(\"[number_list $transitions]\");" "$indent  values(\"[number_list $values]\");" \
+                "$indent\}"
+            incr i 2
+            incr changed
+            dict set done $pin 1
+            continue
+        }
+        lappend text $line
+    }
+    set unwritten [lmap name [dict keys $tables] {expr {[dict exists $done $name] ? [continue] : $name}}]
+    if {[llength $unwritten]} {
+        puts "model_ports: [llength $unwritten] measured inputs have no setup or hold arc in $path: $unwritten"
+    }
+    if {!$changed} {
+        error "model_ports: no input constraint rewritten in $path"
+    }
+    set out [open $path w]
+    puts -nonewline $out [join $text "\n"]
+    close $out
+    return $changed
+}
