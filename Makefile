@@ -425,31 +425,40 @@ handoff-views: handoff-models handoff-abstract
 	cp $(HANDOFF_PIPE_VIEWS)/flu_pipe.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PIPE_VIEWS)/flu_pipe_$(corner).lib) \
 	    $(HANDOFF)/
 
-handoff-models:
+# Each model and each mode's constraints is a file of its own, so that make -j runs their sessions side by side (one
+# corner's model takes about 15 minutes and 2.3 GB)
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/flu_top_$(mode).sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/flu_top_$(mode)_$(corner).lib))
+HANDOFF_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_TOP_RESULTS)/6_final.spef \
+    $(HANDOFF_PIPE_RESULTS)/6_final.v $(HANDOFF_PIPE_RESULTS)/6_final.spef $(HANDOFF_PIPE_VIEWS)/flu_pipe_slow.lib \
+    constraints/flu_top.sdc
+
+handoff-models: $(HANDOFF_MODELS)
+
+$(HANDOFF)/flu_top_%.sdc: $(HANDOFF_INPUTS) scripts/handoff_sdc.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	for mode in $(HANDOFF_MODES); do \
-	    rm -f $(HANDOFF)/flu_top_$$mode.sdc; \
-	    HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=constraints/flu_top.sdc FLOW_HOME=$(FLOW_HOME) \
+	rm -f $@
+	HANDOFF_MODE=$* HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=constraints/flu_top.sdc FLOW_HOME=$(FLOW_HOME) \
 	    HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
 	    HANDOFF_PIPE_LIB=$(HANDOFF_PIPE_VIEWS)/flu_pipe_slow.lib \
-	        bash -c 'echo 1000 > /proc/self/oom_score_adj; exec $(OPENROAD) -no_init -no_splash -threads 2 -exit \
-	        scripts/handoff_sdc.tcl' > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1; \
-	    test -s $(HANDOFF)/flu_top_$$mode.sdc || \
-	        { echo "handoff-models: FAIL constraints of $$mode, log $(HANDOFF_WORK)/sdc_$$mode.log"; exit 1; }; \
-	    echo "handoff-models: wrote flu_top_$$mode.sdc"; \
-	    for corner in $(HANDOFF_CORNERS); do \
-	        rm -f $(HANDOFF)/flu_top_$${mode}_$$corner.lib; \
-	        HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=constraints/flu_top.sdc \
-	        HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_RESULTS)/6_final.v HANDOFF_PIPE_NETLIST=$(HANDOFF_PIPE_RESULTS)/6_final.v \
-	        HANDOFF_TOP_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef HANDOFF_PIPE_SPEF=$(HANDOFF_PIPE_RESULTS)/6_final.spef \
-	        FLOW_HOME=$(FLOW_HOME) bash -c 'echo 1000 > /proc/self/oom_score_adj; exec sta -no_init -threads 2 -exit \
-	            scripts/handoff_model.tcl' > $(HANDOFF_WORK)/model_$${mode}_$$corner.log 2>&1; \
-	        test -s $(HANDOFF)/flu_top_$${mode}_$$corner.lib && grep -q "^handoff_model: wrote" \
-	            $(HANDOFF_WORK)/model_$${mode}_$$corner.log || \
-	            { echo "handoff-models: FAIL $$mode $$corner, log $(HANDOFF_WORK)/model_$${mode}_$$corner.log"; exit 1; }; \
-	        echo "handoff-models: wrote flu_top_$${mode}_$$corner.lib"; \
-	    done; \
-	done
+	    bash -c 'echo 1000 > /proc/self/oom_score_adj; exec $(OPENROAD) -no_init -no_splash -threads 2 -exit \
+	    scripts/handoff_sdc.tcl' > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || true
+	test -s $@ || { echo "handoff-models: FAIL constraints of $*, log $(HANDOFF_WORK)/sdc_$*.log"; exit 1; }
+	@echo "handoff-models: wrote $(notdir $@)"
+
+# The stem is the mode and the corner
+$(HANDOFF)/flu_top_%.lib: $(HANDOFF_INPUTS) scripts/handoff_model.tcl scripts/model_ports.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_OUT=$(HANDOFF) \
+	    HANDOFF_SDC=constraints/flu_top.sdc \
+	    HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_RESULTS)/6_final.v HANDOFF_PIPE_NETLIST=$(HANDOFF_PIPE_RESULTS)/6_final.v \
+	    HANDOFF_TOP_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef HANDOFF_PIPE_SPEF=$(HANDOFF_PIPE_RESULTS)/6_final.spef \
+	    FLOW_HOME=$(FLOW_HOME) bash -c 'echo 1000 > /proc/self/oom_score_adj; exec sta -no_init -threads 2 -exit \
+	    scripts/handoff_model.tcl' > $(HANDOFF_WORK)/model_$*.log 2>&1 || true
+	test -s $@ && grep -q "^handoff_model: wrote" $(HANDOFF_WORK)/model_$*.log || \
+	    { rm -f $@; echo "handoff-models: FAIL $*, log $(HANDOFF_WORK)/model_$*.log"; exit 1; }
+	@echo "handoff-models: wrote $(notdir $@)"
 
 handoff-abstract:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)

@@ -1031,7 +1031,10 @@ Hand-off views
 ``make handoff`` writes what chip integration receives into ``build/handoff``. It reads the final results of both
 levels (``6_final.odb``, ``.gds``, ``.v`` and ``.spef``) and the partition's views in
 ``build/flow/flu_pipe/base/abstract``, and it fails when any file below is missing or empty, or when the rule report,
-the pin order or the layout check below fails. The files are written first in every case. To build the views from a
+the pin order or the layout check below fails. The files are written first in every case. Each timing model and each
+mode's constraints is a target of its own, written again only when the final results, the constraints or its script
+change, so ``make -j 4 handoff`` runs four of the eight sessions side by side (a model takes about 15 minutes and
+2.3 GB at two threads). To build the views from a
 saved run, you point three variables at it, and the rule report and the pin order are then taken from the same
 databases::
 
