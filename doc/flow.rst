@@ -347,7 +347,11 @@ the south edge for the port buffers. A 72 um strip along the north edge holds th
 until the top's global route showed that its east-west buses need more horizontal tracks than that height gives
 (``runs/flu_top_clock_and_route.rst``). Its macros sit near the
 centre: the default-action SRAM (``fakeram7_256x32``) 70 um west of it in ``MY``, and the two stamp register files
-(``fakeregfile_128x64``) 60 um east of it in ``R0``, so that all pins face the update arbiter between them. A 10 um
+(``fakeregfile_128x64``) about 62 um east of it in ``R0``, so that all pins face the update arbiter between them.
+The 12 um channel between the two register files is centred between two pairs of the top's M5 straps. pdngen drops
+a core strap that comes within the M5 spacing of a macro's halo, and with the stamps at exactly 60 um the channel's
+east VDD strap lay 18 nm from stamp 1's halo, so every VDD rail in the channel was fed at one point in its middle
+(``runs/flu_top_ir.rst``). A 10 um
 column east of pipe 3 takes the exception queue. With the first partition this gives a die of 767.6 by 249.75 um.
 
 Before global placement the queue's output side (data, read place, stored flags) is fixed in the column's south rows,

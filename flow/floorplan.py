@@ -35,6 +35,11 @@ SOUTH_STRIP = 6.0
 NORTH_STRIP = 72.0
 EXCEPTION_COLUMN = 10.0
 TOP_MARGIN = 2.16
+STAMP_CHANNEL = 12.0
+
+# Top core grid, M5 strap pairs
+CORE_STRAP_PITCH = 5.4
+CORE_STRAP_OFFSET = 2.7
 
 
 def snap(value, grid, offset=0.0):
@@ -194,6 +199,14 @@ def top(args):
     strip_top = die_height - 1.08
     centre = die_width / 2
 
+    # Centre the channel between the stamp register files midway between two core M5 strap pairs
+    # pdngen drops a core strap that comes within the M5 spacing (0.072 um) of a macro halo, and with the stamps at
+    # exactly 60 um the channel's east VDD strap lay 18 nm from the halo. Its VDD rails were then fed only in the
+    # middle, 4.6 um from the clock buffers at the east end (top run 25: 1.88% of VDD drop there).
+    strap_midpoint = core[0] + CORE_STRAP_OFFSET + CORE_STRAP_PITCH / 2
+    channel_centre = snap(centre + 60 + stamp_width + STAMP_CHANNEL / 2, CORE_STRAP_PITCH, strap_midpoint)
+    stamp_x = [channel_centre - STAMP_CHANNEL / 2 - stamp_width, channel_centre + STAMP_CHANNEL / 2]
+
     parameters = {
         "level": "top",
         "die": " ".join(f"{v:.3f}" for v in die),
@@ -203,7 +216,7 @@ def top(args):
         "pipe_size": f"{pipe_width} {pipe_height}",
         "default_x": f"{snap(centre - 70 - default_width, SITE_WIDTH):.3f}",
         "default_y": f"{snap(strip_top - 1.08 - default_height, ROW_HEIGHT):.3f}",
-        "stamp_x": " ".join(f"{snap(centre + 60 + i * (stamp_width + 12), SITE_WIDTH):.3f}" for i in range(2)),
+        "stamp_x": " ".join(f"{snap(x, SITE_WIDTH):.3f}" for x in stamp_x),
         "stamp_y": f"{snap(strip_top - 1.08 - stamp_height, ROW_HEIGHT):.3f}",
         "exception_start": f"{exception_start:.3f}",
         "exception_pitch": f"{exception_pitch:.3f}",
@@ -212,6 +225,8 @@ def top(args):
         "track_pitch": M5_PITCH,
         "centre": f"{snap(centre, M5_PITCH, M5_OFFSET):.3f}",
         "strap_pitch": 21 * TRACK_GROUP,
+        "core_strap_pitch": CORE_STRAP_PITCH,
+        "core_strap_offset": CORE_STRAP_OFFSET,
         "halo": 1.08,
     }
     write_parameters(args.out, parameters, die, core)

@@ -12,8 +12,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 straps every 5.4 um, as in the partition: at 10.8 um the top dropped 2.55% against its 2.2% share in run 9, at the
-# clock buffers of the north strip, and the rails' share of the drop grows with the square of the M5 pitch.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+# clock buffers of the north strip, and the rails' share of the drop grows with the square of the M5 pitch. The pitch
+# and offset are set in flow/floorplan.py, which centres the channel between the stamp register files on two pairs.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::floorplan(core_strap_pitch) \
+    -offset $::floorplan(core_strap_offset)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Lay each M7 strap as a pair of minimum-width lines between reserved tracks
