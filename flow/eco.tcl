@@ -231,7 +231,7 @@ proc upsize_slow_drivers {target} {
         }
     }
     set upsized 0
-    set left 0
+    set left {}
     dict for {name pin} $drivers {
         set inst [get_cells -of_objects $pin]
         set db_inst [sta::sta_to_db_inst $inst]
@@ -243,12 +243,13 @@ proc upsize_slow_drivers {target} {
             incr upsized
         }
         if {[net_slew $net] > $target} {
-            incr left
+            lappend left $name
             puts [format "eco: %s slew %.1f ps after upsizing" $name [net_slew $net]]
         }
     }
-    puts "eco: $upsized upsizing steps for slew, $left of [dict size $drivers] drivers left over\
+    puts "eco: $upsized upsizing steps for slew, [llength $left] of [dict size $drivers] drivers left over\
         [format %.0f $target] ps"
+    return $left
 }
 proc net_slew {net} {
     set worst 0.0
@@ -257,7 +258,41 @@ proc net_slew {net} {
     }
     return $worst
 }
-upsize_slow_drivers [expr {0.8 * 320}]
+set slow_drivers [upsize_slow_drivers [expr {0.8 * 320}]]
+
+# Split the nets whose driver is still slow at its largest size
+# The second route lays such a net anew and can take it over the limit: in the clean build of commit 5ee39d1 a BUFx24
+# read 306 ps on the first route and its 17 loads 359 ps at sign-off. The loads beyond the median distance from the
+# driver get a buffer of their own at their centre.
+proc split_slow_net {name index} {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        lappend loads [list [expr {hypot($x - $driver_x, $y - $driver_y)}] $load $x $y]
+    }
+    if {[llength $loads] < 2} {
+        puts "eco: $name drives [llength $loads] cell pins, not split"
+        return 0
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]) / $dbu}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] \
+        -load_pins [lmap load $far {lindex $load 1}] -location [list $x $y] \
+        -buffer_name eco_split_$index -net_name eco_split_net_$index
+    puts [format "eco: %s split, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" $name [llength $far] \
+        [llength $loads] $index $x $y]
+    return 1
+}
+set split 0
+foreach name $slow_drivers {
+    incr split [split_slow_net $name $split]
+}
+puts "eco: $split slow nets split"
 
 # Estimate the nets that hold repair changes from the placement
 # With no estimate source after read_spef, a changed net keeps its old extracted network. On run 16, slew repair
