@@ -98,7 +98,9 @@ the second global route of ``flow/eco.tcl`` takes the same two settings.
 ``make eco-top`` and ``make eco-pipe`` run ``flow/eco.tcl`` on the routed level, then ``flow/eco_swap.tcl``. The
 ECO extracts the routed wires, holds the clock drivers, repairs slew at the top (with ``test_mode`` free), setup and
 hold (at most 5% of the cells added), upsizes every driver whose routed slew at a cell pin or an output port is over
-80% of the 320 ps limit, locks
+80% of the 320 ps limit, splits each net whose driver is still over that at its largest size (a ``BUFx12f`` at the
+centre of the loads beyond the median distance from the driver: the clean build of commit 5ee39d1 left a BUFx24 at
+306 ps on its first route, and its 17 loads read up to 359 ps after the second), locks
 every cell that has not changed while the new ones are legalized, and routes all signal nets again, globally (with
 the level's share of critical nets, as above) and in detail on the new guides. The top's hold repair there aims at
 5 ps (``FLU_ECO_HOLD_MARGIN``), since its placement estimates miss the routed clock wires: run 17's second route read
