@@ -274,17 +274,17 @@ bumps themselves and in the package, is therefore outside this budget.
      - value
      - from
    * - power of one block at TT
-     - 429.9 mW (0.61 A at 0.7 V)
-     - the clean build's top sign-off (commit 5ee39d1), on the activity of the testbench's sustained workload
+     - 430.0 mW (0.61 A at 0.7 V)
+     - release 1.0's top sign-off (commit 2279998), on the activity of the testbench's sustained workload
    * - of which each partition
      - 97.3 mW
-     - the clean build's partition sign-off, on the partition's own workload run
+     - release 1.0's partition sign-off, on the partition's own workload run
    * - drop in the top's grid
-     - 2.47% VDD, 1.52% VSS (limit 2.2%; run 21: 1.87% and 1.47%)
-     - the clean build's top sign-off, worst VDD at three clock buffers below the aging stamp register files
+     - 1.88% VDD, 1.47% VSS (limit 2.2%)
+     - release 1.0's top sign-off, worst VDD at a clock buffer between the aging stamp register files
    * - drop inside a partition
-     - 0.51% VDD, 0.56% VSS (limit 0.8%)
-     - the clean build's partition sign-off
+     - 0.52% VDD, 0.43% VSS (limit 0.8%)
+     - release 1.0's partition sign-off
 
 Reserved tracks and keep-outs
 -----------------------------
@@ -341,9 +341,9 @@ and fast Liberty views. The power and the drop rest on the specification's macro
 Open items
 ----------
 
-The misses below fall under the rows of ``signoff/pending``, and their records are in ``runs/``. They come from the
-clean build of commit 5ee39d1 (``make -j 2 signoff`` on a fresh clone), from its sign-off or from the project's own
-checks on its layouts. The partition is signed off.
+The misses below fall under the rows of ``signoff/pending``, and their records are in ``runs/``. They come from
+release 1.0, the clean build of commit 2279998 (``make -j 2 signoff`` on a fresh clone), from its sign-off or from the
+project's own checks on its layouts. The partition is signed off; the top is not.
 
 .. list-table::
    :header-rows: 1
@@ -351,16 +351,12 @@ checks on its layouts. The partition is signed off.
 
    * - item
      - figure
-   * - slew in the top
-     - 17 pins of one net at up to 359.0 ps against 320 ps
-   * - IR drop in the top's grid
-     - 2.47% on VDD against 2.2%, at three clock buffers below the aging stamp register files
+   * - setup in the top
+     - -2.25 ps at SS on one endpoint, from ``u_pipe3/upd_rvalid`` into the enable of a read clock gate of the
+       command block
    * - flat setup
-     - -13.7 ps at SS from the partitions' update read outputs into the top's command block
+     - -17.0 ps at SS from ``rst_n`` into pipe 0's reset register, -6.1 ps into pipe 3's secret clock gate enable
    * - flat clock skew
-     - 116.9 ps at SS and 123.6 ps at FF against 100 ps (83.9 ps on a later flow, not yet in a clean build)
+     - 119.1 ps at SS (81.9 ps at FF) against 100 ps
    * - clock trunk layers
-     - 174.0 um of trunk wire off M6 and M7 in the top (rule report)
-   * - timing models
-     - clock-to-output up to 16.8 ps short of flat timing, and no arcs for the ``clk_cfg`` ports in ``func``, on
-       run 21's views (the scripts are corrected, and the views of this build were not written with them)
+     - 118.4 um of trunk wire off M6 and M7 in the top, 17.5 um off M5 and M6 in the partition (rule report)

@@ -306,3 +306,92 @@ The VDD peak sits on three BUFx24 clock cells in one spot, the branch buffer ``c
 dummy load ``clkload455`` and the leaf ``clkbuf_leaf_30_clock_registers2``, at the east end of a row (its end cap stands
 beside them) just below the stamp register files ``u_aging.u_stamp0`` and ``u_stamp1``. Run 21 read
 1.87% on VDD, with its tree laid out otherwise. Neither cause was fixed in this session.
+
+Ninth attempt (commit 2279998)
+------------------------------
+
+``make -j 2 signoff SIGNOFF_JOBS=8`` ran on a fresh clone of commit 2279998 with an empty ``HOME``, at eight threads,
+from 07:42. That commit carries the partition's port buffers at the way channels' tops with the 320 ps limit at its
+outputs, the exception queue's valid register fixed up its column, the balanced partition clock tree and the top's
+rebalance on the first route's extraction (``runs/flu_pipe_output_slew.rst``, ``runs/flu_top_eco_route.rst``,
+``runs/clock_skew.rst``). It ran alone except for runs of the working tree at four threads and ``nice 19``, which the
+out-of-memory killer stopped when the top's sign-off grew (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - finished at
+     - outcome
+   * - partition synthesis to GDS with its ECO, three views
+     - 08:46 (64 min)
+     - built; detailed route 0 violations; the final netlist and the slow view equal partition run 20's byte for byte
+   * - partition ``signoff run --record``, beside the top's flow
+     - 08:54
+     - ``SIGNOFF PASS flu_pipe: 27 passed``: setup +19.1 ps, hold +7.35 ps, IR drop 0.52%, clock slew 40.2 ps, port
+       skew 20.7 ps, 22,341 placed cells
+   * - partition ``signoff run --release`` (``make release``'s first half, run by hand)
+     - 09:28
+     - ``SIGNOFF PASS flu_pipe: 28 passed``
+   * - top synthesis, floorplan, placement, clock tree
+     - 09:10
+     - built; setup -28.3 ps after the clock tree's repair
+   * - top global route
+     - 09:28
+     - 0 overflow; setup +0.57 ps, hold +4.56 ps in the flow's own timing
+   * - top detailed route
+     - 10:11 (43 min)
+     - 0 violations
+   * - top ECO, SLVT swaps, hold stage
+     - 11:10
+     - first route's extraction: setup -19.7 ps, hold -24.8 ps; 4 of 31 drivers left over 256 ps after upsizing
+       (``read_select[6]`` at 323.5 ps); second route 0 violations, 0 pins over the slew limit; 3 cells to SLVT
+       (setup -26.9 to -2.3 ps); hold stage at FF +1.6 ps, no swap
+   * - top final stage (GDS)
+     - 11:21
+     - built
+   * - top ``signoff run --record`` (``-j 8``)
+     - 12:19 (57 min)
+     - ``SIGNOFF FAIL flu_top``: 25 passed. Setup -2.25 ps at SS in ``func`` on one endpoint, hold +1.55 ps at FF in
+       both modes, clock slew 40.4 ps, port skew 46.9 ps on ``clk`` (50 allowed), DRC, LVS, routing, levels,
+       equivalence and mutants pass. Failed: slack (that endpoint), and electrical and IR drop only through their
+       stale pending rows: no pin over the slew limit (worst 302.5 ps), VDD drop 1.88% and VSS 1.47% (2.2% allowed)
+   * - own checks
+     - 12:52
+     - scan shift (4 partition and 16 top chains), four-state, targets, bump current and pin order pass. Listed in
+       ``signoff/pending`` and failing: the rule report (top 118.4 um of trunk wire off M6-M7 in 30 segments;
+       partition 17.5 um off M5-M6 in 5, where the eighth attempt had none), flat timing (setup -17.0 ps at SS from
+       ``rst_n`` into ``u_pipe0/block_rst_n``, -6.1 ps from ``u_update.u_arbiter.upd_valid`` into pipe 3's secret clock
+       gate; hold met in both modes, +1.6 ps at FF) and flat skew (119.1 ps at SS from pipe 0's action SRAM to
+       ``u_exq.exq_valid``, 81.9 ps at FF; insertion 546.6 ps)
+   * - ``make`` itself
+     - 12:52 (5 h 10 min)
+     - ``signoff: flu_pipe PASS, flu_top FAIL`` and a non-zero exit, because the top's sign-off says FAIL
+
+Sign-off's lines for the top's failures:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002251 ns (at least 0), u_pipe3/upd_rvalid to u_command.g_read[2].u_read_gate.u_icg/ENA; 1 of 21063 endpoints miss, by 0.002251 ns in all
+   fail pending/*: nothing fails under the pending row flu_top:electrical: remove the row
+   fail pending/drop/VDD: nothing fails under the pending row flu_top:ir:drop/VDD: remove the row
+   pass drop/VDD: 1.884 % (at most 2.2), 13.2 mV at clkbuf_4_7__f_clock_registers2 (462.132, 238.41)
+
+The failing endpoint is the enable of one of the command block's read clock gates. Its clock arrives about 150 ps
+before the registers' (the gate sits in the tree), and its enable combines the partitions' update read outputs with
+the sequencer's read select. On the first route's extraction the ECO read -26.9 ps there, from
+``u_update.u_sequencer.read_select[15]`` through an ``OA211x2`` that drives a 31.7 fF net (167.8 ps); the second
+route and three SLVT swaps brought it to -2.25 ps, and the swaps found no further cell on the path. The eighth
+attempt missed flat setup into the same gate from pipe 0's ``upd_rvalid``. The ECO left 4 of 31 drivers over 256 ps
+after upsizing on the first route (``read_select[6]`` at 323.5 ps), and after the second route no pin was over the
+limit; commit 7650b93, after this build, splits such nets before the second route. The top's VDD drop again peaks
+in the channel between the stamp register files; commit f9b78e6, after this build, centres that channel between two
+strap pairs (``runs/flu_top_ir.rst``).
+
+Commit 2279998 is release 1.0. The hand-off views were written from this build by ``make -j 2 handoff`` of commit
+6103e0c with ``HANDOFF_TOP_RESULTS``, ``HANDOFF_PIPE_RESULTS`` and ``HANDOFF_PIPE_VIEWS`` pointing at the clone
+(its scripts are those of commit 2279998, with each model as a target of its own): from 12:12 to 12:55 beside the own checks and a CI dry run, it
+wrote all 25 files into ``build/handoff/``, its layout check and the pin order passed, and the target failed on the
+rule report as it must while that report fails. Its first start at 11:24, beside the top's sign-off, lost two model
+sessions to the out-of-memory killer, as did top runs 30 and 31 of the working tree.

@@ -515,6 +515,28 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router, both routes)
      - not measured
      - ``flu_top_eco_route.rst``
+   * - make signoff 9, clean clone (release 1.0)
+     - flu_pipe
+     - ``make -j 2 signoff`` from a clean clone (commit 2279998), eight threads: GDS, recorded sign-off PASS (27
+       pass), ``--release`` PASS (28 pass); netlist and views equal partition run 20's
+     - +19.1
+     - 0
+     - +7.4
+     - 0
+     - 0 (router and DRC)
+     - 22,341 cells, 54.2% util, 316,744 um of wire
+     - ``make_signoff.rst``
+   * - make signoff 9, clean clone (release 1.0)
+     - flu_top
+     - the same make: GDS after the ECO, recorded sign-off FAIL (25 pass): setup on one endpoint, and the stale
+       pending rows of the slew (0 pins over) and of the VDD drop (1.88%)
+     - -2.25
+     - -2.25
+     - +1.6
+     - 0
+     - 0 (router and DRC)
+     - 45,156 cells, 808,950 um of wire
+     - ``make_signoff.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with

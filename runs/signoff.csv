@@ -2,31 +2,31 @@ name,figure,value
 flu_pipe,bench_latency_cycles,10
 flu_pipe,bench_lookups_per_cycle,2
 flu_pipe,bench_writes_per_cycle,0.5
-flu_pipe,cell_area_um2,3386.96
+flu_pipe,cell_area_um2,3400.41
 flu_pipe,core_area_um2,29867.7
 flu_pipe,die_area_um2,30619
 flu_pipe,excepted_endpoints,0
 flu_pipe,exceptions,2
-flu_pipe,hold_slack_ns,0.005972
+flu_pipe,hold_slack_ns,0.00735
 flu_pipe,period_ns,1
-flu_pipe,power_mw,97.2811
-flu_pipe,setup_slack_ns,0.036511
+flu_pipe,power_mw,97.3484
+flu_pipe,setup_slack_ns,0.019137
 flu_pipe,synth_cells,19358
 flu_pipe,timed_endpoints,19781
-flu_pipe,wire_length_um,319560
+flu_pipe,wire_length_um,316744
 flu_top,bench_latency_cycles,10
 flu_top,bench_lookups_per_cycle,2
 flu_top,bench_writes_per_cycle,0.5
-flu_top,cell_area_um2,7664.08
+flu_top,cell_area_um2,7649.43
 flu_top,core_area_um2,189504
 flu_top,die_area_um2,191697
 flu_top,excepted_endpoints,0
 flu_top,exceptions,2
-flu_top,hold_slack_ns,0.000429
+flu_top,hold_slack_ns,0.00155
 flu_top,latency_spread_cycles,0
 flu_top,period_ns,1
-flu_top,power_mw,429.867
-flu_top,setup_slack_ns,0.001288
+flu_top,power_mw,429.983
+flu_top,setup_slack_ns,-0.002251
 flu_top,synth_cells,37331
 flu_top,timed_endpoints,52866
-flu_top,wire_length_um,806319
+flu_top,wire_length_um,808950

@@ -10,52 +10,53 @@ implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pi
 
 ![flu_top routed: the four partitions in a row, the top's logic in the north strip and the exception queue's output side in the column east of pipe 3](doc/images/flu_top_routed.png)
 
-The picture is the routed top of the clean build of commit 5ee39d1 (`runs/make_signoff.rst`, eighth attempt),
+The picture is the routed top of release 1.0, the clean build of commit 2279998 (`runs/make_signoff.rst`, ninth attempt),
 drawn by `scripts/draw_layout.py`. Partitions and macros are blue, standard cells red by density (fill, tap and end
 cells left out). `doc/images/flu_pipe_routed.png` shows the routed partition of the same build.
 
 ## Status
 
-The partition `flu_pipe` is **signed off**: `make -j 2 signoff` from a clean clone (commits 124ee36 and 5ee39d1,
-`runs/make_signoff.rst`, eighth attempt) rebuilt it and its recorded sign-off says SIGNOFF PASS with 27 checks
-(setup +36.5 ps, hold +6.0 ps, IR drop 0.56%). The top `flu_top`, and so the block, is **not signed off**: the same
-clean build's recorded sign-off of the top says SIGNOFF FAIL, with 25 checks passing, setup (+1.3 ps) and hold
-(+0.4 ps) among them, and three failing:
+Release 1.0 is commit 2279998, built on 27 December 2026 by `make -j 2 signoff SIGNOFF_JOBS=8` on a fresh clone with
+an empty `HOME` (`runs/make_signoff.rst`, ninth attempt, 5 h 10 min at eight threads). The partition `flu_pipe` is
+**signed off**: its recorded sign-off says SIGNOFF PASS with 27 checks (setup +19.1 ps, hold +7.4 ps, IR drop 0.52%),
+and `signoff run --release` on the same build says SIGNOFF PASS with 28. The top `flu_top`, and so the block, is **not
+signed off**. Its recorded sign-off says SIGNOFF FAIL with 25 checks passing, for three reasons:
 
-- electrical: 17 pins of one net over the 320 ps slew limit (341.5 ps at SS, 359.0 ps at FF), on a net that the
-  ECO's second route laid anew behind a driver that was already the largest;
-- IR drop: 2.47% on VDD (2.2% allowed) at three BUFx24 clock cells at the end of a row below the aging stamp
-  register files;
-- clocks: only because `signoff/pending` still listed the clock slew of top run 21, which this build cured (clock
-  slew 49.7 ps); the row is now removed.
+- setup: -2.25 ps at SS in `func` on one of 21,063 endpoints, from `u_pipe3/upd_rvalid` into the enable of the
+  command block's read clock gate `u_command.g_read[2]`. The gate's clock arrives about 150 ps before the registers',
+  and the ECO's SLVT swaps found no further cell on the path. This is the one real miss, and it is now listed in
+  `signoff/pending`.
+- electrical and IR drop, only because `signoff/pending` still listed them. Both checks pass (no pin over the 320 ps
+  slew limit, worst 302.5 ps; VDD drop 1.88% and VSS 1.47% against 2.2%), and both rows are removed.
 
-No release has been made, because the top is not closed. The RTL is frozen at commit f21b45c, with three later
-changes, each from a report (`doc/plan.rst`): the sequencer's read select as eight kept registers (72f080b), the
-status block's error flags registered as they arrive (8ff4f90), and the last-error index decoded from registered
-flags and miss indexes (124ee36).
+Hold (+1.6 ps at FF), clock slew (40.4 ps), port skew, DRC, LVS, routing, equivalence, levels, bench, coverage and
+mutants pass at the top. Of the project's own checks, scan shift, four-state simulation, the block targets, the bump
+current and the pin order pass; flat timing (setup -17.0 ps at SS), flat clock skew (119.1 ps at SS) and the rule
+report (trunk wire off its layers at both levels) fail and are listed. `signoff run --release` was not run at the top,
+because its sign-off is not PASS. The release is the routed layout of that build, with the hand-off views below.
 
-The flow after the clean build's commit (0b4b8a3 to 0da611d) balances the partition's clock tree, measures the
-partition's output timing through its wires in its views, rebalances the top's clock on the first route's
-extraction, spaces the trunk nets, buffers the partition's north outputs at the tops of its way channels, and fixes
-the exception queue's valid register two thirds up its column. It has been run in pieces but not yet as a clean
-build:
+The RTL is frozen at commit f21b45c, with three later changes, each from a report (`doc/plan.rst`): the sequencer's
+read select as eight kept registers (72f080b), the status block's error flags registered as they arrive (8ff4f90),
+and the last-error index decoded from registered flags and miss indexes (124ee36).
 
-- Partition run 20 (run 15's floorplan, commit 957bffd's flow): no output over 101 ps at its pin (run 17: 80 over
-  250 ps, up to 408 ps), and its full sign-off (a probe, not recorded) says SIGNOFF PASS with 29 checks (setup
-  +19.1 ps, hold +7.4 ps, IR drop 0.52%) (`runs/flu_pipe_output_slew.rst`).
-- Top run 25 brings the flat clock skew from 140.2 ps (run 21) to 83.9 ps at SS (82.4 ps at FF), with flat hold met
-  in `func` (`runs/clock_skew.rst`). It misses flat setup by 13.3 ps into pipe 3's secret clock gate, and its ECO
-  ended at -27.9 ps of setup with 48 pins over the slew limit, all of them at partition outputs.
-- Top runs 25 to 27 missed setup by 27.6 to 52.2 ps on `rst_n` into `u_exq.exq_valid`, which the specification
-  clears straight from the pin 632 um away; the ECO's second route lays that path anew each time. Top run 29, with
-  the register moved up its column, reads +61.2 ps there on its first route (`runs/flu_top_eco_route.rst`). That
-  run was built on partition run 19's views and timed on run 20's, so its first route's other misses at the update
-  inputs (-60.9 ps) do not stand for a clean build. Its ECO, on run 20's views, ended at +4.2 ps of setup with no
-  pin over the slew limit; its final stage and sign-off were not run.
+### After the release
+
+These commits on main change the flow after release 1.0 and have not been through a clean build. Each has its record.
+
+- 517a05f: the partition's views give each input's setup and hold as tables over the input's transition. The
+  writer's single values were taken with a sharp edge, and a 155 ps edge at `upd_way[0]` costs 21.5 ps inside the
+  partition. With them the top reads the flat miss into pipe 3's secret clock gate as flat timing does
+  (`runs/flu_pipe_input_slew.rst`).
+- f9b78e6: the channel between the stamp register files lies midway between two M5 strap pairs. pdngen had dropped
+  the channel's east VDD strap, 18 nm from a halo, which put every IR peak of the top there (emulated on top run 25:
+  VDD 1.88% to 1.55%, `runs/flu_top_ir.rst`).
+- 7650b93: the ECO splits each net whose driver stays over 256 ps at its largest size before its second route.
+- 743e9e1 and 0fe37e3: CI in two lanes (about 14 minutes), and each timing model of `make handoff` as a target of
+  its own (`make -j 4 handoff`).
 
 The misses are listed in `signoff/pending`. Figures name their run; the records are in `runs/`. SRAM timing rests on
-typical-only views, so it is an estimate. The table gives the clean build of commit 5ee39d1 unless it names another
-run.
+typical-only views, so it is an estimate. The table gives the clean build of commit 2279998 (release 1.0) unless it
+names another run.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -64,47 +65,59 @@ run.
 | result latency | at most 12 cycles, fixed | 10 cycles, no spread | every bench run |
 | coverage, lines and branches | 90% | top 100% and 99.2%, partition 100% and 100% | clean build sign-off; `signoff run --only coverage` (CI) |
 | mutants caught | 85% (26 of 30), control 14 of 20 | top 29 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 | clean build sign-off |
-| setup WNS at SS, `flu_pipe`, routed | 0 or better | +36.5 ps (partition run 20: +19.1 ps) | clean build sign-off |
-| hold WNS at FF, `flu_pipe`, routed | 0 or better | +6.0 ps (partition run 20: +7.4 ps) | clean build sign-off |
-| clock slew and port skew, `flu_pipe` | 60 ps at TT; port registers within 50 ps of their mean | 31.3 ps; 41.7 ps at SS | clean build sign-off |
-| static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 0.51% VDD, 0.56% VSS | clean build sign-off |
+| setup WNS at SS, `flu_pipe`, routed | 0 or better | +19.1 ps | clean build sign-off |
+| hold WNS at FF, `flu_pipe`, routed | 0 or better | +7.4 ps | clean build sign-off |
+| clock slew and port skew, `flu_pipe` | 60 ps at TT; port registers within 50 ps of their mean | 40.2 ps; 20.7 ps at SS | clean build sign-off |
+| static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 0.52% | clean build sign-off |
 | DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 0 DRC markers) | clean build sign-off |
-| setup WNS, `flu_top`, routed | 0 or better | +1.3 ps at SS (top runs 25 to 27: -27.6 to -52.2 ps on `rst_n` into the queue's valid register after the ECO; run 29: +61.2 ps there on its first route) | clean build sign-off; `runs/flu_top_eco_route.rst` |
-| hold WNS, `flu_top`, routed | 0 or better | +0.4 ps at FF in func and in shift | clean build sign-off |
-| slew, `flu_top` | 320 ps | 17 pins of one net over, 341.5 ps at SS and 359.0 ps at FF (open; run 21: none; top run 25: 48 pins at partition outputs, now buffered in the partition) | clean build sign-off |
-| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 49.7 ps, none over (run 21: 63.9 ps); port skew passes | clean build sign-off |
-| static IR drop, `flu_top` | 2.2% | 2.47% VDD (open; run 21: 1.87%), 1.52% VSS, with each partition's 97 mW counted | clean build sign-off |
+| setup WNS, `flu_top`, routed | 0 or better | -2.25 ps at SS, one endpoint (open) | clean build sign-off |
+| hold WNS, `flu_top`, routed | 0 or better | +1.6 ps at FF in func and in shift | clean build sign-off |
+| slew, `flu_top` | 320 ps | none over, worst 302.5 ps at SS | clean build sign-off |
+| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 40.4 ps; port skew 46.9 ps at SS on `clk` | clean build sign-off |
+| static IR drop, `flu_top` | 2.2% | 1.88% VDD, 1.47% VSS, with each partition's 97 mW counted | clean build sign-off |
 | router violations, `flu_top` | 0 | 0 (after the ECO's second route; 0 global-route overflow) | clean build |
 | DRC, LVS, routing, `flu_top` | clean | clean | clean build sign-off |
-| rule report | zero faults | partition clean; top 174.0 um of trunk wire off M6-M7 in 40 segments (open; run 21: 83.4 um in 29) | `make rule-report` in the clean build |
+| rule report | zero faults | top 118.4 um of trunk wire off M6-M7 in 30 segments, partition 17.5 um off M5-M6 in 5 (open) | `make rule-report` in the clean build |
 | scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong, and scan_en changes keep the stated idle cycles | `make scan-shift` in the clean build |
 | four-state simulation | no control output unknown after reset | pass | `make four-state` on the RTL and the final netlists in the clean build |
 | pin order | the parser's order of `doc/interface.rst` | 910 south and 158 north pins in order | `make pin-order` in the clean build |
-| partition utilization | 53% | 54.1% | `make check-targets` in the clean build |
+| partition utilization | 53% | 54.2% | `make check-targets` in the clean build |
 | channels between partitions | 12 um or less | 10.0 um | `make check-targets` in the clean build |
 | die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` in the clean build |
-| SLVT share | at most 28% of cells | 0.8% of the block (top 1.6%, 705 of 45,420 cells) | `make check-targets` in the clean build |
-| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 116.9 ps skew at SS, 123.6 ps at FF (open); insertion 575.8 ps; 494.2 ps through the divider. Top run 25 with partition run 17: 83.9 ps and 82.4 ps | `make clock-skew` in the clean build; `runs/clock_skew.rst` |
-| setup and hold, flat | met | -13.7 ps setup at SS from the partitions' update read outputs into the command block (open); hold met in both modes (+0.4 ps at FF) | `make flat-timing` in the clean build |
-| cells, `flu_pipe` | 25,000 planned | 22,551 placed (19,358 synthesized) | clean build sign-off |
-| cells, `flu_top` (partitions as cells) | 15,000 estimated by the specification; the plan's corrected size 37,000 synthesized, about 47,000 placed | 45,420 placed (37,331 synthesized) | clean build sign-off |
+| SLVT share | at most 28% of cells | 0.7% of the block (top 1.1%, 501 of 45,156 cells) | `make check-targets` in the clean build |
+| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 119.1 ps skew at SS, 81.9 ps at FF (open); insertion 546.6 ps; 501.6 ps through the divider | `make clock-skew` in the clean build; `runs/clock_skew.rst` |
+| setup and hold, flat | met | -17.0 ps setup at SS from `rst_n` into pipe 0's reset register, -6.1 ps into pipe 3's secret clock gate (open); hold met in both modes (+1.6 ps at FF) | `make flat-timing` in the clean build |
+| cells, `flu_pipe` | 25,000 planned | 22,341 placed (19,358 synthesized) | clean build sign-off |
+| cells, `flu_top` (partitions as cells) | 15,000 estimated by the specification; the plan's corrected size 37,000 synthesized, about 47,000 placed | 45,156 placed (37,331 synthesized) | clean build sign-off |
 
 What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`, with the pin order and the top's corrected
 size), the review table (`doc/design_review.rst`), the protocol model check (`make model`), the reference model
 (`model/`), the RTL, the testbench with coverage and mutants above their bars at both levels, the constraints, the
-partition (SIGNOFF PASS in the clean build), and at the top: setup, hold, clock slew, port skew, DRC, LVS, routing,
-levels, equivalence, the scan chains and four-state simulation, the pin order, the block targets, and the integration
-notes (`doc/integration.rst`).
+partition (SIGNOFF PASS in the clean build), and at the top: hold, slew, clock slew, port skew, IR drop, DRC, LVS,
+routing, levels, equivalence, the scan chains and four-state simulation, the pin order, the block targets, and the
+integration notes (`doc/integration.rst`).
 
-What is open is listed in `signoff/pending` with its figure: the top's slew at 17 pins of one net and its VDD drop
-(2.47%) in the clean build, flat timing, flat clock skew (116.9 ps in the clean build; 83.9 ps on top run 25, whose flow
-is not yet in a clean build), the top's trunk wire off its layers, `make handoff` (it stops on the rule report) and the
-timing-model check. The model check's causes (output tables that left out the wire to the pin, and no arcs for the
-ports on the internally generated `clk_cfg` in `func`) are fixed in commit 807709a and were checked on run 21 at the
-fast corner only. One top mutant survives (the stamp register file's read clock inverted, which reads the same word
-half a cycle early in an update slot; argued equivalent, not proved). A top sign-off needs about 40 GB, so on this
-47 GB machine it runs alone; `make -j 2 signoff` (about 5 hours) must not share the machine with another sign-off or
-a detailed route.
+What is open is listed in `signoff/pending` with its figure: the top's setup (-2.25 ps on one endpoint), flat timing,
+flat clock skew, the trunk wire off its layers at both levels, and the hand-off, whose `make handoff` writes every view but fails on the rule report. One top mutant survives (the stamp
+register file's read clock inverted, which reads the same word half a cycle early in an update slot; argued
+equivalent, not proved). A top sign-off needs about 40 GB, so on this 47 GB machine it runs alone: during this
+build's top sign-off the out-of-memory killer stopped every other run on the machine.
+
+## Release 1.0
+
+| item | value |
+|---|---|
+| version | 1.0 |
+| commit | 2279998 |
+| built by | `make -j 2 signoff SIGNOFF_JOBS=8` on a fresh clone, empty `HOME`, 27 December 2026 (`runs/make_signoff.rst`, ninth attempt) |
+| `flu_pipe` | signed off: SIGNOFF PASS (27 checks recorded, 28 with the release bars) |
+| `flu_top` | not signed off: SIGNOFF FAIL, setup -2.25 ps at SS on one endpoint (the other two failures were stale pending rows) |
+| listed | the rows of `signoff/pending`, each with its best figure and cause |
+| views | `make -j 2 handoff` of commit 6103e0c on that build (its scripts are those of 2279998, each model a target of its own): all 25 files in `build/handoff/`, layout check and pin order pass, the target fails on the rule report |
+
+To build the release, check out commit 2279998, run `make -j 2 signoff SIGNOFF_JOBS=8` (about 5 hours, alone on a
+47 GB machine), then `make -j 2 handoff` and `make model-check`. The views land in `build/handoff/`, and
+`doc/integration.rst` describes them for chip integration.
 
 ## Tools
 
