@@ -394,4 +394,6 @@ Commit 2279998 is release 1.0. The hand-off views were written from this build b
 (its scripts are those of commit 2279998, with each model as a target of its own): from 12:12 to 12:55 beside the own checks and a CI dry run, it
 wrote all 25 files into ``build/handoff/``, its layout check and the pin order passed, and the target failed on the
 rule report as it must while that report fails. Its first start at 11:24, beside the top's sign-off, lost two model
-sessions to the out-of-memory killer, as did top runs 30 and 31 of the working tree.
+sessions to the out-of-memory killer, as did top runs 30 and 31 of the working tree. ``make model-check`` of the same commit on
+that build then passed: the top's models in both modes at the three corners lie within 0.01 ps of flat timing on
+setup and hold and within 0.2 ps on clock-to-output, and the partition's three views within 0.3 ps.

@@ -113,7 +113,7 @@ build's top sign-off the out-of-memory killer stopped every other run on the mac
 | `flu_pipe` | signed off: SIGNOFF PASS (27 checks recorded, 28 with the release bars) |
 | `flu_top` | not signed off: SIGNOFF FAIL, setup -2.25 ps at SS on one endpoint (the other two failures were stale pending rows) |
 | listed | the rows of `signoff/pending`, each with its best figure and cause |
-| views | `make -j 2 handoff` of commit 6103e0c on that build (its scripts are those of 2279998, each model a target of its own): all 25 files in `build/handoff/`, layout check and pin order pass, the target fails on the rule report |
+| views | `make -j 2 handoff` of commit 6103e0c on that build (its scripts are those of 2279998, each model a target of its own): all 25 files in `build/handoff/`, layout check and pin order pass, the target fails on the rule report; `make model-check`: PASS, the top's six models within 0.2 ps of flat timing and the partition's three views within 0.3 ps |
 
 To build the release, check out commit 2279998, run `make -j 2 signoff SIGNOFF_JOBS=8` (about 5 hours, alone on a
 47 GB machine), then `make -j 2 handoff` and `make model-check`. The views land in `build/handoff/`, and
