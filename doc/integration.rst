@@ -7,9 +7,9 @@ returns their results on its south edge, and it queues the keys that find no fre
 1.0 GHz clock and is configured over AXI4-Lite on its north edge. The ports, registers and ordering rules are given in
 ``doc/interface.rst``.
 
-Unless a table says otherwise, the figures in these notes are measured on top run 16 (flow of commit feb0b47) with
-partition run 6, whose records are in ``runs/``. The block is not signed off yet, and the misses that concern you are
-listed under `Open items`_.
+Unless a table says otherwise, the figures in these notes are measured on release 1.0, the clean build of commit
+2279998, whose records are in ``runs/``. The block is not signed off yet, and the misses that concern you are listed
+under `Open items`_.
 
 Outline and orientation
 -----------------------
@@ -31,8 +31,8 @@ Pins
 Every signal pin is an M5 shape 0.024 um wide and 0.192 um deep on the south or the north edge. The west and east
 edges have no pins. The order of the port groups is stated in the section Pin order of ``doc/interface.rst``, and
 ``make pin-order`` checks the routed layout against it. It writes every pin's layer and the centre of its shape to
-``build/checks/pin_order_flu_top.txt``, which is also a hand-off item. On top run 16 the check passed with 910 pins on
-the south edge and 158 on the north edge, all in the stated order.
+``build/checks/pin_order_flu_top.txt``, which is also a hand-off item. On release 1.0 the check passed with 910 pins
+on the south edge and 158 on the north edge, all in the stated order.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,8 @@ outputs are not, so with the block placed as ``u_flu`` the exceptions read::
     set_multicycle_path 1 -hold -through $cfg_out
 
 The specification limits the skew to 100 ps and the insertion delay to 600 ps (710 ps through the divider). The
-flat arrival times from the ``clk`` pin below come from ``make clock-skew`` on top run 16 with partition run 6.
+flat arrival times from the ``clk`` pin below come from ``make clock-skew`` on release 1.0 in mode ``func``, and the
+mean is taken over the same 22,778 ``clk`` pins from that check's list of arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -111,15 +112,15 @@ flat arrival times from the ``clk`` pin below come from ``make clock-skew`` on t
      - latest (ps)
      - latest ``clk_cfg`` (ps)
    * - slow (SS)
-     - 472.9
-     - 512.6
-     - 586.1
-     - 527.6
+     - 427.5
+     - 489.6
+     - 546.6
+     - 501.6
    * - fast (FF)
-     - 290.4
-     - 327.2
-     - 408.6
-     - 299.8
+     - 277.8
+     - 312.1
+     - 359.7
+     - 285.7
 
 Every port budget counts from the mean arrival at the block's registers, not from the ``clk`` pin. You should
 therefore clock the registers that face the block about one mean arrival later than the block's ``clk`` pin, or time
@@ -203,8 +204,9 @@ other drivers and loads. Minimum delays are 0 on every port.
      - 500
      - 5000
 
-In the sign-off of top run 16, ``exq_ready`` misses its budget at the slow corner by up to 13.2 ps, into 23 data
-registers of the exception queue's output. Every other port meets its budget there.
+In the top sign-off of release 1.0, ``exq_ready`` meets its budget at the slow corner with 12.3 ps to spare, into the
+exception queue's data registers, the smallest setup margin of any port. Every port meets its budget in both modes at
+every corner.
 
 Test
 ----
@@ -218,9 +220,9 @@ Chain *c* = 4 *p* + *k* starts at ``scan_in[c]`` and passes first through its sh
 south. It then enters partition *p* at that partition's ``scan_in[k]``, runs through the partition's chain *k*, and
 leaves on ``scan_out[c]``. Every scan flop has only an inverting output and nothing else in the chains inverts, so a
 chain inverts when its length is odd. The divider's register (``u_cfg_clock_div``) is left out of the chains, because
-it is clocked at the root, some 500 ps ahead of the registers around it. The lengths below come from tracing the final
-netlists of top run 16 and partition run 6 with ``scripts/scan_shift.py``, and ``make scan-shift`` shifted every chain
-on those netlists with no bit wrong.
+it is clocked at the root, some 460 ps ahead of the registers around it. The lengths below come from tracing the final
+netlists of release 1.0 with ``scripts/scan_shift.py``, and ``make scan-shift`` shifted every chain on those netlists
+with no bit wrong.
 
 .. list-table::
    :header-rows: 1
@@ -232,24 +234,39 @@ on those netlists with no bit wrong.
      - length
      - output
    * - 0, 4, 8, 12
-     - 601
+     - 611
      - 825
-     - 1,426
+     - 1,436
      - as shifted in
-   * - 1, 5, 9, 13
-     - 602
+   * - 1, 9
+     - 611
      - 826
-     - 1,428
-     - as shifted in
-   * - 2, 6, 10, 14
-     - 602
-     - 825
-     - 1,427
+     - 1,437
      - inverted
-   * - 3, 7, 11, 15
-     - 602
+   * - 2, 10
+     - 612
+     - 825
+     - 1,437
+     - inverted
+   * - 3, 11
+     - 611
      - 826
-     - 1,428
+     - 1,437
+     - inverted
+   * - 5, 13
+     - 612
+     - 826
+     - 1,438
+     - as shifted in
+   * - 6, 14
+     - 611
+     - 825
+     - 1,436
+     - as shifted in
+   * - 7, 15
+     - 612
+     - 826
+     - 1,438
      - as shifted in
 
 Supply
@@ -292,7 +309,7 @@ Reserved tracks and keep-outs
 Every fourth M7 track across the whole block is kept empty for your nets. These tracks run north to south at x =
 0.016 + 0.256 *k* um from the block's west edge (*k* = 0 to 2998), and each takes a minimum-width (0.032 um) wire.
 ``flow/tracks.tcl`` removes them from the router's grid and ``flow/reserved.tcl`` covers each with a routing
-obstruction, so neither signal nor power shapes lie on them. The rule report of top run 16 counted 0 signal shapes on
+obstruction, so neither signal nor power shapes lie on them. The rule report of release 1.0 counted 0 signal shapes on
 them. The LEF abstract leaves them open. Apart from these tracks and the M6 tracks below, you must keep M1 to M7 over
 the block free of your wiring, and keep your signal wiring off M8 and M9, which carry the block's supply mesh.
 
