@@ -44,6 +44,7 @@ module flu_command (
   logic [3:0]  outcome_next;
   logic        busy_next;
   logic [2:0]  read_load;
+  (* keep *) logic [2:0] read_allowed;
   logic        copy_clk;
   logic [2:0]  read_clk;
   logic [31:0] read_low;
@@ -137,9 +138,11 @@ module flu_command (
   end
 
   // Load only the read data words that the command returns
-  assign read_load[0] = keep_result & (read_match | read_action | read_default);
-  assign read_load[1] = keep_result & (read_match | read_action);
-  assign read_load[2] = keep_result & read_match;
+  // Only cp_done joins the gate enables after the kept terms, because it carries a partition's late read strobe.
+  assign read_allowed[0] = ~result_lost & cfg_reset_n & (read_match | read_action | read_default);
+  assign read_allowed[1] = ~result_lost & cfg_reset_n & (read_match | read_action);
+  assign read_allowed[2] = ~result_lost & cfg_reset_n & read_match;
+  assign read_load = read_allowed & {3{cp_done}};
 
   for (genvar group = 0; group < 3; group++) begin : g_read
     flu_clock_gate u_read_gate (

@@ -72,6 +72,9 @@ module flu_command_sequencer
   logic [1:0]            read_pipe_q;
   logic [READ_GROUPS-1:0][1:0] read_select;
   logic                  read_back;
+  (* keep *) logic       read_strobe;
+  (* keep *) logic       read_pending;
+  (* keep *) logic       other_done;
   logic                  row_usable;
   logic [1:0]            read_error;
   logic                  conflict;
@@ -143,7 +146,8 @@ module flu_command_sequencer
   end
 
   // Read strobe of the addressed pipe
-  assign read_back = (state == READ_WAIT) & upd_rvalid[read_pipe_q];
+  assign read_strobe = upd_rvalid[read_pipe_q];
+  assign read_back = (state == READ_WAIT) & read_strobe;
 
   // Accept a conditional write on an empty readable row of pipe 0 or on the same key
   always_ff @(posedge clk) begin
@@ -224,16 +228,21 @@ module flu_command_sequencer
   assign default_write = (op == OP_WRITE_DEFAULT);
 
   // Completion
+  // The read strobe comes late from a partition and feeds the enables of the top's read clock gates, whose clock
+  // arrives early. The kept nets make synthesis put the strobe in the last two gates of that cone.
   always_comb begin
     case (state)
-      WRITTEN: cp_done = slot;
-      READ_WAIT: cp_done = read_back & ~conditional;
-      COND_WRITE: cp_done = refuse;
-      DEFAULT_ACCESS: cp_done = slot & default_write;
-      DEFAULT_READ: cp_done = 1'b1;
-      default: cp_done = start & unknown_op;
+      WRITTEN: other_done = slot;
+      READ_WAIT: other_done = 1'b0;
+      COND_WRITE: other_done = refuse;
+      DEFAULT_ACCESS: other_done = slot & default_write;
+      DEFAULT_READ: other_done = 1'b1;
+      default: other_done = start & unknown_op;
     endcase
   end
+
+  assign read_pending = (state == READ_WAIT) & ~conditional;
+  assign cp_done = other_done | (read_pending & read_strobe);
 
   assign cp_refused = (state == COND_WRITE) & refuse;
   assign cp_rdata = (state == DEFAULT_READ) ? {96'd0, default_rdata} : read_entry;

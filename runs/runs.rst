@@ -537,6 +537,17 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 45,156 cells, 808,950 um of wire
      - ``make_signoff.rst``
+   * - top 32
+     - flu_top
+     - global route: read gate enables with the partition's read strobe last in their cone (RTL), partition run 20's
+       views with input-transition tables, four threads
+     - +0.05
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - not measured
+     - ``flu_top_read_gate.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
