@@ -56,4 +56,19 @@ of top run 30) through global routing at four threads.
 
 The slacks of the three enables were timed in a session of their own on each run's global-route database with
 global-route parasitics. ``signoff run --only design,bench,coverage`` and ``--only mutants`` passed on the working
-tree (bench 13 of 13). Run 32 was not routed, so the routed and signed-off figure of this path is not known yet.
+tree (bench 13 of 13).
+
+Run 32 was then routed at six threads and its ECO started. The ECO's first setup repair, which runs after the clock
+rebalance on the first route's extraction, still starts at the group 2 enable:
+
+.. code-block:: text
+
+   top run 30:  0* | ... |  -54.411 |   -15931.4 |     -149.9 |      6 | u_command.g_read\[2\].u_read_gate.u_icg/ENA
+   top run 32:  0* | ... |  -28.595 |   -16008.1 |     -123.5 |      9 | u_command.g_read\[2\].u_read_gate.u_icg/ENA
+
+The change gains 26 ps there. Against the +40.7 ps of the global route, the ECO's figure carries the first route's
+extraction, the ECO's own constraints and the rebalance, which were not separated. The rebalance takes one delay stage
+(19.1 to 19.7 ps) from the clock of each of the three read gates, because their groups sit about 20 ps above the ECO's
+target latency, and that makes each gate's clock earlier by as much. It does not weigh the gates' enable checks. Run
+32 was stopped during the ECO's repair to free memory for a clean build, so its routed figure after the ECO is not
+known.

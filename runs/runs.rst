@@ -540,7 +540,7 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
    * - top 32
      - flu_top
      - global route: read gate enables with the partition's read strobe last in their cone (RTL), partition run 20's
-       views with input-transition tables, four threads
+       views with input-transition tables, four threads; routed at six and stopped in its ECO
      - +0.05
      - 0
      - +5.0
