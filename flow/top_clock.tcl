@@ -331,10 +331,23 @@ proc chain_stage_delays {groups} {
 # renamed with _net, so an offset applies to either name.
 set ::clock_group_offsets [dict create clock_registers_channel4 30.0 clock_config -25.0]
 
+# Setup slack of the enable of a group's clock gate, in ps, or an empty string for a register tap
+# A stage taken out ahead of a gate moves the gate's clock, and so its enable check, earlier by the stage's delay.
+# On top run 32 the ECO's rebalance took one stage from each read gate of the command register, and the enable of
+# u_command.g_read[2], fed from a partition's read strobe, started the ECO's repair at -28.6 ps.
+proc gate_enable_slack {head} {
+    set inst [$head getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return [get_property [get_pins [clock_pin_name [$inst findITerm ENA]]] slack_max]
+}
+
 # Add or remove delay stages until every group's mean register latency meets the target at the slow corner
 # The update script brings the parasitics up to date before each round is measured, and the other script runs
 # between the measurement and the edits. Groups that have no chain yet get one whose prefix ends in the given tag.
-# A group whose stage delay is given starts from it, and its first round may change more than one stage.
+# A group whose stage delay is given starts from it, and its first round may change more than one stage. A stage
+# comes out ahead of a clock gate only while the gate's enable keeps at least one stage's delay of setup slack.
 proc balance_clock_groups {groups target rounds update before_edit tag {stage_delays {}}} {
     set stages {}
     set prefix {}
@@ -350,6 +363,7 @@ proc balance_clock_groups {groups target rounds update before_edit tag {stage_de
     for {set round 0} {$round < $rounds} {incr round} {
         uplevel #0 $update
         set latencies [tap_latencies [dict keys $groups]]
+        set enable_slacks [dict map {group head} $groups {gate_enable_slack $head}]
         uplevel #0 $before_edit
         set changed 0
         set means {}
@@ -379,6 +393,17 @@ proc balance_clock_groups {groups target rounds update before_edit tag {stage_de
                 add_stages $head $count [dict get $prefix $group] [dict get $stages $group]
             } elseif {$count < 0 && [dict get $stages $group] > 0} {
                 set count [expr {max($count, -[dict get $stages $group])}]
+
+                # Keep one stage of the enable's slack ahead of a gate
+                set slack [dict get $enable_slacks $group]
+                if {$slack ne ""} {
+                    set count [expr {max($count, -max(0, int(floor($slack / $delay)) - 1))}]
+                }
+                if {$count == 0} {
+                    puts [format "clock: group %s mean %.1f ps, stages kept for its gate's enable, goal %.1f ps" \
+                        $group $now $goal]
+                    continue
+                }
                 remove_stages $head [expr {-$count}] [dict get $prefix $group]
             } else {
                 continue

@@ -72,3 +72,32 @@ extraction, the ECO's own constraints and the rebalance, which were not separate
 target latency, and that makes each gate's clock earlier by as much. It does not weigh the gates' enable checks. Run
 32 was stopped during the ECO's repair to free memory for a clean build, so its routed figure after the ECO is not
 known.
+
+Rebalance kept off the gates' enables
+-------------------------------------
+
+``flow/top_clock.tcl`` now reads each clock gate's enable slack before a round's edits and takes a stage out ahead of
+a gate only while the enable keeps at least one stage's delay of setup slack. A session on top run 32's first route,
+with the ECO script cut after its rebalance and the first route's extraction read back at the slow corner only, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO of run 32
+     - with the rule
+   * - groups that lose a stage
+     - 40
+     - 28
+   * - groups kept for their gate's enable
+     - 0
+     - 11, among them ``u_command.g_read[2]``
+   * - stages changed in the round
+     - 44
+     - 34
+   * - enable slack of ``u_command.g_read[2]`` when the repair starts
+     - -28.6 ps
+     - -11.4 ps
+
+The kept groups stay 13 to 21 ps above the ECO's target latency. No full ECO, route or sign-off has been run with the
+rule, so its effect on hold and on flat skew is not measured.
