@@ -420,6 +420,12 @@ The rules are applied by the flow's own scripts and are in force from the floorp
   root to the first gating level and the branches of the tree. Nets that end on clock pins are free. At the top the
   last net into each partition's ``clk`` pin ends on a clock pin and is therefore not held, which the rule report
   must cover once the tree is built.
+  The range does not hold a net firmly. The global router lowers a held net's range as soon as one of its edges finds
+  no free track in the range at the moment its layers are assigned, and the partition has only M5 for vertical and
+  M6 for horizontal runs. In the clean build of release 1.0 this put 17.3 um of ``clknet_1_1__leaf_clk`` on M4,
+  although M5 and M6 were free along its route once the global route had finished. ``flow/pipe_after_global_route.tcl``
+  therefore finds every trunk net whose guides run below M5 for more than one gcell, routes it again against the
+  finished global route, and stops the stage if one still does.
 
 Power grid
 ----------

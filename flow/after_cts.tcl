@@ -79,6 +79,7 @@ foreach {inst_name pin_name net_name} $::sram_clock_nets {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         set leaf 0
+        set branch 0
         foreach load [$net getITerms] {
             if {[$load getIoType] ne "INPUT"} continue
             set load_inst [$load getInst]
@@ -87,13 +88,19 @@ foreach {inst_name pin_name net_name} $::sram_clock_nets {
                 foreach output [$load_inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
+                        set branch 1
                     }
                 }
             } else {
                 set leaf 1
             }
         }
-        if {!$leaf} continue
+        # Skip a branch net, even where it also drives a non-buffer load
+        # The tree builder's dummy loads (clkload*) are mostly inverters, so a branch net that carries one passed for a
+        # leaf. The twin is fed two buffers above the chosen net, so that SRAM came a level early: in release 1.0 the
+        # action SRAM's bank 0 took clknet_4_9__leaf_clk_regs (eight leaf buffers and clkload5), and its clock pin
+        # came 35 ps before the partition's earliest register, the earliest of all flat clk sinks.
+        if {!$leaf || $branch} continue
         foreach driver [$net getITerms] {
             if {[$driver getIoType] ne "OUTPUT"} continue
             lassign [$driver getAvgXY] found driver_x driver_y

@@ -14,7 +14,8 @@ foreach driver $::top_fixed_taps {
 
 # Hang each SRAM clock pin on the nearest register leaf below the top's taps
 # Only buffers are followed down from the taps, so a leaf behind a clock gate or on a partition's trunk is never
-# chosen. The tree builder's dummy loads are buffers with a floating output.
+# chosen. The tree builder's dummy loads (clkload*) are buffers or mostly inverters with a floating output, so a net
+# counts as a leaf only where none of its buffers drives a net.
 set leaves {}
 set pending {}
 foreach tap $::top_clock_taps {
@@ -26,6 +27,7 @@ while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set leaf 0
+    set branch 0
     foreach load [$net getITerms] {
         if {[$load getIoType] ne "INPUT"} continue
         set load_inst [$load getInst]
@@ -33,12 +35,13 @@ while {[llength $pending]} {
             set output [[$load_inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend pending $output
+                set branch 1
             }
         } else {
             set leaf 1
         }
     }
-    if {$leaf} {
+    if {$leaf && !$branch} {
         lappend leaves $net
     }
 }

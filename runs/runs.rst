@@ -548,6 +548,28 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - not run
      - not measured
      - ``flu_top_read_gate.rst``
+   * - pipe 21
+     - flu_pipe
+     - clock tree from partition run 20's placement with the SRAM twins on true leaves; global route did not converge
+       (overflow 53 on M6 after 30 rounds, at four and at eight threads)
+     - not run
+     - not run
+     - not run
+     - 55
+     - not run
+     - not measured
+     - ``flu_pipe_twins_and_trunk.rst``
+   * - pipe 22
+     - flu_pipe
+     - run 21 with M2 to M5 derated by 0.18 and the trunk re-route hook, eight threads: GDS, views, sign-off probe 27
+       pass (fails only its record)
+     - +13.8
+     - 0
+     - +7.7
+     - 0
+     - 0 (router and DRC)
+     - 22,301 cells, 316,404 um of wire
+     - ``flu_pipe_twins_and_trunk.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with

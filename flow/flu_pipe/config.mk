@@ -26,5 +26,6 @@ export SLEW_MARGIN = 20
 # Clock tree and routing
 export PRE_CTS_TCL = $(FLU_ROOT)/flow/before_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLU_ROOT)/flow/pipe_after_global_route.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLU_ROOT)/flow/pipe_channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLU_ROOT)/flow/pipe_after_global_place.tcl
