@@ -155,7 +155,11 @@ as sign-off does nor can it be trusted there (run 20: it read -10.8 ps at the sl
 met, and missed the -0.58 ps at FF that sign-off found). For each endpoint that misses hold, the stage swaps the
 driver of its capture clock pin to its SLVT twin, which clocks the register a little earlier, and keeps the swap
 only where the endpoint gains and the corner's worst setup and hold slack hold; ``flow/eco_swap.tcl`` makes the
-swaps (run 21: one leaf driver, -0.6 to +0.4 ps). ``make final-top`` starts from that layout. On top run 16 the ECO took the first
+swaps (run 21: one leaf driver, -0.6 to +0.4 ps). Where the leaf's swap is not enough, the stage tries the clock
+buffers above the leaf, up to four levels, under the same rule. It times the fast corner alone, so the slow
+corner's setup into the registers below such a buffer is left to sign-off (on the clean build of commit a4242f3 one
+buffer above the leaf took a scan connection from -0.1 to +1.9 ps, and setup at SS stayed +1.35 ps).
+``make final-top`` starts from that layout. On top run 16 the ECO took the first
 route from -83.5 ps of setup and -34.3 ps of hold (its own timing) to -21.3 ps and -12.3 ps at sign-off, with 1,464
 hold buffers, and routing, LVS and DRC passed.
 

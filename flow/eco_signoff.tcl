@@ -71,6 +71,53 @@ foreach endpoint $endpoints {
         replace_cell $driver [lindex [get_lib_cells */$master] 0]
     }
 }
+
+# Try the clock buffers above the leaf for each endpoint still short of hold
+# The clean build of commit a4242f3 left one scan connection at -0.1 ps of hold at FF after its leaf driver's swap
+# (-2.3 to -0.1 ps). Each buffer above the leaf, up to four levels, clocks a larger part of the tree earlier, and
+# is kept under the same rule as the leaf. This stage times the fast corner alone, so the slow corner's setup into
+# the registers below such a buffer is left to sign-off.
+proc clock_buffer_above {inst} {
+    set input [get_pins -quiet -of_objects $inst -filter "direction == input"]
+    if {[llength $input] != 1} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^BUF} [get_name [get_lib_cells -of_objects $cell]]]} {
+        return ""
+    }
+    return $cell
+}
+set endpoints [lmap path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 \
+    -endpoint_path_count 1] {get_property $path_end endpoint}]
+foreach endpoint $endpoints {
+    set register [get_cells -quiet -of_objects $endpoint]
+    if {$register eq "" || [[[sta::sta_to_db_inst $register] getMaster] isBlock]} continue
+    set driver [clock_driver $register]
+    for {set level 0} {$level < 4 && $driver ne "" && [get_property $endpoint slack_min] < 0} {incr level} {
+        set driver [clock_buffer_above $driver]
+        if {$driver eq ""} break
+        set name [[sta::sta_to_db_inst $driver] getName]
+        set twin [slvt_twin $driver]
+        if {$twin eq "" || [dict exists $swapped $name]} continue
+        set before [get_property $endpoint slack_min]
+        set master [get_name [get_lib_cells -of_objects $driver]]
+        replace_cell $driver $twin
+        set after [get_property $endpoint slack_min]
+        if {$after > $before && [worst max] >= $setup_floor && [worst min] >= min($hold_floor, $after)} {
+            dict set swapped $name [get_name $twin]
+            puts [format "eco_signoff: %s hold %.1f -> %.1f ps, %s above its leaf to SLVT" \
+                [get_full_name $endpoint] $before $after $name]
+        } else {
+            replace_cell $driver [lindex [get_lib_cells */$master] 0]
+        }
+    }
+}
+
 puts [format "eco_signoff: %d capture clock drivers to SLVT; setup %.1f ps, hold %.1f ps" [dict size $swapped] \
     [worst max] [worst min]]
 set stream [open $::env(RESULTS_DIR)/5_6_eco_hold_swaps.txt w]
