@@ -232,6 +232,10 @@ Changes after the freeze, each from a report of the routed top:
   index from the registers (commit 124ee36): decoded from the flags as they arrived, pipe 3's uncorrectable flag
   missed setup into the last-error register by 15.8 ps in flat timing (top run 21). 144 index flops replace the 26
   registers that held the decoded index, and the last-error registers keep their cycle.
+* The sequencer forms its completion from a kept read strobe (the addressed pipe's ``upd_rvalid``) and kept
+  register terms, and the command block ANDs it with a kept term per read group (commit 84d8e20): mapped 11 to 12
+  cells deep, the strobe missed setup into the enable of the read clock gate ``u_command.g_read[2]`` by 2.25 ps in
+  release 1.0's sign-off. The function is unchanged, and an equivalence proof of both modules shows it.
 
 Sizes
 ~~~~~

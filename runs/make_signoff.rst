@@ -397,3 +397,78 @@ rule report as it must while that report fails. Its first start at 11:24, beside
 sessions to the out-of-memory killer, as did top runs 30 and 31 of the working tree. ``make model-check`` of the same commit on
 that build then passed: the top's models in both modes at the three corners lie within 0.01 ps of flat timing on
 setup and hold and within 0.2 ps on clock-to-output, and the partition's three views within 0.3 ps.
+
+Tenth attempt (commit a4242f3)
+------------------------------
+
+``make -j 2 signoff SIGNOFF_JOBS=8`` ran on a fresh clone of commit a4242f3 with an empty ``HOME``, at eight threads,
+from 14:11. Beside release 1.0's commit it carries the partition's views with input setup and hold as tables over
+the input's transition (``runs/flu_pipe_input_slew.rst``), the stamp channel centred between two M5 strap pairs
+(``runs/flu_top_ir.rst``) and the ECO's split of nets whose driver stays slow. Runs of the working tree went beside
+it at four to eight threads and ``nice 19``, and none ran during the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - finished at
+     - outcome
+   * - partition synthesis to GDS with its ECO, three views
+     - 15:07 (56 min)
+     - built; the final netlist equals partition run 20's and release 1.0's byte for byte
+   * - partition ``signoff run --record``, beside the top's flow
+     - 15:12
+     - ``SIGNOFF PASS flu_pipe: 27 passed``, with release 1.0's figures (setup +19.1 ps, hold +7.35 ps, IR drop 0.52%)
+   * - top synthesis, floorplan, placement, clock tree
+     - 15:25
+     - built
+   * - top global route
+     - 15:38
+     - 0 overflow; setup +1.21 ps, hold +5.05 ps in the flow's own timing
+   * - top detailed route
+     - 16:15 (37 min)
+     - 0 violations
+   * - top ECO, SLVT swaps, hold stage
+     - 17:04
+     - first route's extraction: setup -30.7 ps, hold -24.6 ps; the repair after the clock rebalance started at
+       -48.5 ps on ``u_update.u_miss.u_winner_gate``'s enable and ended at +3.4 ps, every endpoint on the way a clock
+       gate's enable; 9 of 29 drivers over 256 ps after upsizing, all 9 nets split; second route -46.0 ps, 21 cells
+       to SLVT (+1.4 ps); hold stage at FF -2.3 to -0.1 ps with one leaf driver to SLVT
+   * - top final stage (GDS)
+     - 17:11
+     - built
+   * - top ``signoff run --record`` (``-j 8``)
+     - 17:48 (37 min)
+     - ``SIGNOFF FAIL flu_top``: 26 passed, failed slack and electrical (below). Setup +1.35 ps at SS, clock slew
+       39.1 ps, port skew 34.7 ps on ``clk``, VDD drop 1.50% and VSS 1.47% (2.2% allowed), DRC, LVS, routing,
+       levels, equivalence and mutants pass
+   * - own checks
+     - 18:08
+     - scan shift (4 partition and 16 top chains), four-state, targets, bump current and pin order pass. Flat timing
+       meets setup in both modes (+1.4 ps at SS; ``rst_n`` into ``u_pipe0/block_rst_n`` +2.8 ps, where release 1.0
+       read -17.0 ps) and misses hold by 0.1 ps at FF on the top's scan connection below. Flat skew 109.3 ps at SS
+       (83.5 ps at FF) from pipe 0's action SRAM bank 0 (428.6 ps) to pipe 2's way 3 bank 0 SRAM (537.9 ps). The
+       rule report: top 91.6 um of trunk wire off M6-M7 in 55 segments, partition 17.5 um in 5 (the same partition)
+   * - ``make`` itself
+     - 18:09 (3 h 58 min)
+     - ``signoff: flu_pipe PASS, flu_top FAIL`` and a non-zero exit
+
+Sign-off's lines for the top's failures:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000103 ns (at least 0), u_update.u_filter.g_entry[12].key_q[73]$_DFF_P_/QN to u_update.u_miss.g_buffer[2].entry[26]$_DFF_P_/SI; 1 of 21063 endpoints miss, by 0.000103 ns in all
+   fail slew/func/SS: 1 pins over; worst place15893/A 0.3394 ns (at most 0.32)
+   pass drop/VDD: 1.504 % (at most 2.2), 10.5 mV at u_aging.u_stamp0.u_ram (449.896, 231.072)
+
+The views with input tables did what ``runs/flu_pipe_input_slew.rst`` expected: the top now sees the slow edges at
+the partitions' inputs, and flat setup passes for the first time. The read gate that release 1.0 missed met setup
+without a change to it, but the ECO's repair after its clock rebalance again started on clock gate enables (-48.5 ps
+at ``u_update.u_miss.u_winner_gate``), which commit a366e7a addresses. The centred stamp channel took the top's VDD
+drop from 1.88% to 1.50% (the emulation on top run 25's database had predicted 1.55%), and the peak left the clock buffers for the
+stamp register file. Of the two misses, the hold stage stopped at -0.1 ps after its only move, the capture leaf's
+SLVT swap (``eco_signoff: ... hold -2.3 -> -0.1 ps``); commit 68fae92 lets it try the buffers above the leaf, which
+on this database gives +1.9 ps. The slew pin's net was under 256 ps on the first route, so the ECO neither upsized
+nor split it, and the second route laid it 33% slower; no fix is committed for it. The hand-off views and the
+model check were not run on this build, so release 1.0 stays the release.

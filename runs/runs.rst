@@ -570,6 +570,28 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 22,301 cells, 316,404 um of wire
      - ``flu_pipe_twins_and_trunk.rst``
+   * - make signoff 10, clean clone
+     - flu_pipe
+     - ``make -j 2 signoff`` from a clean clone (commit a4242f3), eight threads: recorded sign-off PASS (27 pass);
+       netlist equal to release 1.0's
+     - +19.1
+     - 0
+     - +7.4
+     - 0
+     - 0 (router and DRC)
+     - 22,341 cells, 54.2% util, 316,744 um of wire
+     - ``make_signoff.rst``
+   * - make signoff 10, clean clone
+     - flu_top
+     - the same make: GDS after the ECO, recorded sign-off FAIL (26 pass): hold -0.103 ps on one scan connection,
+       one pin at 339.4 ps over the slew limit; setup met, VDD drop 1.50%, flat setup met
+     - +1.35
+     - 0
+     - -0.1
+     - 0
+     - 0 (router and DRC)
+     - 45,215 cells, 811,049 um of wire
+     - ``make_signoff.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with

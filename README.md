@@ -10,52 +10,61 @@ implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pi
 
 ![flu_top routed: the four partitions in a row, the top's logic in the north strip and the exception queue's output side in the column east of pipe 3](doc/images/flu_top_routed.png)
 
-The picture is the routed top of release 1.0, the clean build of commit 2279998 (`runs/make_signoff.rst`, ninth attempt),
-drawn by `scripts/draw_layout.py`. Partitions and macros are blue, standard cells red by density (fill, tap and end
-cells left out). `doc/images/flu_pipe_routed.png` shows the routed partition of the same build.
+The picture is the routed top of the latest clean build, of commit a4242f3 (`runs/make_signoff.rst`, tenth
+attempt), drawn by `scripts/draw_layout.py`. Partitions and macros are blue, standard cells red by density (fill, tap
+and end cells left out). `doc/images/flu_pipe_routed.png` shows the routed partition of the same build.
 
 ## Status
 
-Release 1.0 is commit 2279998, built on 27 December 2026 by `make -j 2 signoff SIGNOFF_JOBS=8` on a fresh clone with
-an empty `HOME` (`runs/make_signoff.rst`, ninth attempt, 5 h 10 min at eight threads). The partition `flu_pipe` is
-**signed off**: its recorded sign-off says SIGNOFF PASS with 27 checks (setup +19.1 ps, hold +7.4 ps, IR drop 0.52%),
-and `signoff run --release` on the same build says SIGNOFF PASS with 28. The top `flu_top`, and so the block, is **not
-signed off**. Its recorded sign-off says SIGNOFF FAIL with 25 checks passing, for three reasons:
+The latest clean build is of commit a4242f3, made on 27 December 2026 by `make -j 2 signoff SIGNOFF_JOBS=8` on a
+fresh clone with an empty `HOME` (`runs/make_signoff.rst`, tenth attempt, 14:11 to 18:09 at eight threads). The
+partition `flu_pipe` is **signed off**: its recorded sign-off says SIGNOFF PASS with 27 checks (setup +19.1 ps, hold
++7.4 ps, IR drop 0.52%), and its netlist equals release 1.0's. The top `flu_top`, and so the block, is **not signed
+off**. Its recorded sign-off says SIGNOFF FAIL with 26 checks passing and two misses:
 
-- setup: -2.25 ps at SS in `func` on one of 21,063 endpoints, from `u_pipe3/upd_rvalid` into the enable of the
-  command block's read clock gate `u_command.g_read[2]`. The gate's clock arrives about 150 ps before the registers',
-  and the ECO's SLVT swaps found no further cell on the path. This is the one real miss, and it is now listed in
-  `signoff/pending`.
-- electrical and IR drop, only because `signoff/pending` still listed them. Both checks pass (no pin over the 320 ps
-  slew limit, worst 302.5 ps; VDD drop 1.88% and VSS 1.47% against 2.2%), and both rows are removed.
+- hold: -0.103 ps at FF in both modes on one of 21,063 endpoints, the scan connection into
+  `u_update.u_miss.g_buffer[2].entry[26]`. The ECO's hold stage had swapped the capture leaf to SLVT (-2.3 to
+  -0.1 ps) and had no further move.
+- slew: one pin over the 320 ps limit at SS, `place15893/A` at 339.4 ps, on a net that the ECO's second route laid
+  anew.
 
-Hold (+1.6 ps at FF), clock slew (40.4 ps), port skew, DRC, LVS, routing, equivalence, levels, bench, coverage and
-mutants pass at the top. Of the project's own checks, scan shift, four-state simulation, the block targets, the bump
-current and the pin order pass; flat timing (setup -17.0 ps at SS), flat clock skew (119.1 ps at SS) and the rule
-report (trunk wire off its layers at both levels) fail and are listed. `signoff run --release` was not run at the top,
-because its sign-off is not PASS. The release is the routed layout of that build, with the hand-off views below.
+Setup (+1.35 ps at SS, where release 1.0 missed by 2.25 ps), clock slew (39.1 ps), port skew (34.7 ps on `clk`), IR
+drop (VDD 1.50%, VSS 1.47%, where release 1.0 read 1.88%), DRC, LVS, routing, levels, equivalence, bench, coverage
+and mutants pass at the top. Of the project's own checks, scan shift, four-state simulation, the block targets, the
+bump current and the pin order pass. Flat timing now meets setup in both modes (+1.4 ps at SS) and misses hold by
+0.1 ps on the same scan connection; flat clock skew (109.3 ps at SS, 83.5 ps at FF) and the rule report (top 91.6 um
+of trunk wire off its layers, partition 17.5 um) fail. All of these are listed in `signoff/pending`.
 
-The RTL is frozen at commit f21b45c, with three later changes, each from a report (`doc/plan.rst`): the sequencer's
+Release 1.0 (commit 2279998, below) stays the release: the hand-off views and the model check were not run on this
+build.
+
+The RTL is frozen at commit f21b45c, with four later changes, each from a report (`doc/plan.rst`): the sequencer's
 read select as eight kept registers (72f080b), the status block's error flags registered as they arrive (8ff4f90),
-and the last-error index decoded from registered flags and miss indexes (124ee36).
+the last-error index decoded from registered flags and miss indexes (124ee36), and the partitions' read strobe kept
+last in the read clock gates' enable cone (84d8e20, after the tenth attempt).
 
-### After the release
+### After the tenth attempt
 
-These commits on main change the flow after release 1.0 and have not been through a clean build. Each has its record.
+These commits on main come after commit a4242f3 and have not been through a clean build. Each has its record.
 
-- 517a05f: the partition's views give each input's setup and hold as tables over the input's transition. The
-  writer's single values were taken with a sharp edge, and a 155 ps edge at `upd_way[0]` costs 21.5 ps inside the
-  partition. With them the top reads the flat miss into pipe 3's secret clock gate as flat timing does
-  (`runs/flu_pipe_input_slew.rst`).
-- f9b78e6: the channel between the stamp register files lies midway between two M5 strap pairs. pdngen had dropped
-  the channel's east VDD strap, 18 nm from a halo, which put every IR peak of the top there (emulated on top run 25:
-  VDD 1.88% to 1.55%, `runs/flu_top_ir.rst`).
-- 7650b93: the ECO splits each net whose driver stays over 256 ps at its largest size before its second route.
-- 743e9e1 and 0fe37e3: CI in two lanes (about 14 minutes), and each timing model of `make handoff` as a target of
-  its own (`make -j 4 handoff`).
+- 84d8e20: the sequencer gives its completion as `other_done | (read_pending & read_strobe)` over kept nets, so
+  that synthesis puts the partitions' late read strobe in the last gates of the read clock gates' enables (12 cells
+  to 6 on the synthesized netlist). Yosys proved old and new RTL equivalent; bench, coverage and mutants pass. Top
+  run 32 (global route): the worst read gate enable +10.8 to +40.7 ps (`runs/flu_top_read_gate.rst`).
+- a366e7a: the clock rebalance takes a stage out ahead of a clock gate only while the gate's enable keeps one
+  stage's delay of setup slack. The tenth attempt's ECO repair started at -48.5 ps on a gate's enable after its
+  rebalance had moved every such gate 20 ps earlier.
+- 415e5d9: the partition's SRAM clock twins hang on true leaves (the action SRAM's bank 0 was the earliest flat sink
+  in every partition), lowered partition trunk nets are routed again after the global route, and M2 to M5 are derated
+  by 0.18 so that the global route converges. Partition run 22: sign-off probe 27 pass (setup +13.8 ps, hold +7.7
+  ps), routed sink spread at SS 95.8 to 44.4 ps, trunk wire off M5-M6 17.5 um to 0.144 um
+  (`runs/flu_pipe_twins_and_trunk.rst`). No top has been built on it.
+- 68fae92: where the capture leaf's SLVT swap is not enough, the hold stage tries the clock buffers above it. On the
+  tenth attempt's database it takes the scan connection from -0.1 to +1.9 ps, with setup at SS unchanged.
+- dd1d420: the integration notes' body figures from release 1.0.
 
 The misses are listed in `signoff/pending`. Figures name their run; the records are in `runs/`. SRAM timing rests on
-typical-only views, so it is an estimate. The table gives the clean build of commit 2279998 (release 1.0) unless it
+typical-only views, so it is an estimate. The table gives the clean build of commit a4242f3 (tenth attempt) unless it
 names another run.
 
 | target | required | measured | from |
@@ -70,38 +79,39 @@ names another run.
 | clock slew and port skew, `flu_pipe` | 60 ps at TT; port registers within 50 ps of their mean | 40.2 ps; 20.7 ps at SS | clean build sign-off |
 | static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 0.52% | clean build sign-off |
 | DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 0 DRC markers) | clean build sign-off |
-| setup WNS, `flu_top`, routed | 0 or better | -2.25 ps at SS, one endpoint (open) | clean build sign-off |
-| hold WNS, `flu_top`, routed | 0 or better | +1.6 ps at FF in func and in shift | clean build sign-off |
-| slew, `flu_top` | 320 ps | none over, worst 302.5 ps at SS | clean build sign-off |
-| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 40.4 ps; port skew 46.9 ps at SS on `clk` | clean build sign-off |
-| static IR drop, `flu_top` | 2.2% | 1.88% VDD, 1.47% VSS, with each partition's 97 mW counted | clean build sign-off |
+| setup WNS, `flu_top`, routed | 0 or better | +1.35 ps at SS | clean build sign-off |
+| hold WNS, `flu_top`, routed | 0 or better | -0.103 ps at FF in func and in shift, one scan connection (open) | clean build sign-off |
+| slew, `flu_top` | 320 ps | one pin over, `place15893/A` at 339.4 ps at SS (open) | clean build sign-off |
+| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 39.1 ps; port skew 34.7 ps at SS on `clk` | clean build sign-off |
+| static IR drop, `flu_top` | 2.2% | 1.50% VDD, 1.47% VSS, with each partition's 97 mW counted | clean build sign-off |
 | router violations, `flu_top` | 0 | 0 (after the ECO's second route; 0 global-route overflow) | clean build |
 | DRC, LVS, routing, `flu_top` | clean | clean | clean build sign-off |
-| rule report | zero faults | top 118.4 um of trunk wire off M6-M7 in 30 segments, partition 17.5 um off M5-M6 in 5 (open) | `make rule-report` in the clean build |
+| rule report | zero faults | top 91.6 um of trunk wire off M6-M7 in 55 segments, partition 17.5 um off M5-M6 in 5 (open) | `make rule-report` in the clean build |
 | scan chains | shift through every chain | 4 partition and 16 top chains pass, 0 bits wrong, and scan_en changes keep the stated idle cycles | `make scan-shift` in the clean build |
 | four-state simulation | no control output unknown after reset | pass | `make four-state` on the RTL and the final netlists in the clean build |
 | pin order | the parser's order of `doc/interface.rst` | 910 south and 158 north pins in order | `make pin-order` in the clean build |
 | partition utilization | 53% | 54.2% | `make check-targets` in the clean build |
 | channels between partitions | 12 um or less | 10.0 um | `make check-targets` in the clean build |
 | die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` in the clean build |
-| SLVT share | at most 28% of cells | 0.7% of the block (top 1.1%, 501 of 45,156 cells) | `make check-targets` in the clean build |
-| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 119.1 ps skew at SS, 81.9 ps at FF (open); insertion 546.6 ps; 501.6 ps through the divider | `make clock-skew` in the clean build; `runs/clock_skew.rst` |
-| setup and hold, flat | met | -17.0 ps setup at SS from `rst_n` into pipe 0's reset register, -6.1 ps into pipe 3's secret clock gate (open); hold met in both modes (+1.6 ps at FF) | `make flat-timing` in the clean build |
+| SLVT share | at most 28% of cells | 0.7% of the block (top 1.2%, 550 of 45,215 cells) | `make check-targets` in the clean build |
+| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 109.3 ps skew at SS, 83.5 ps at FF (open); insertion 537.9 ps; 506.5 ps through the divider | `make clock-skew` in the clean build; `runs/clock_skew.rst` |
+| setup and hold, flat | met | setup met in both modes (+1.4 ps at SS); hold -0.1 ps at FF on the top's scan connection (open) | `make flat-timing` in the clean build |
 | cells, `flu_pipe` | 25,000 planned | 22,341 placed (19,358 synthesized) | clean build sign-off |
-| cells, `flu_top` (partitions as cells) | 15,000 estimated by the specification; the plan's corrected size 37,000 synthesized, about 47,000 placed | 45,156 placed (37,331 synthesized) | clean build sign-off |
+| cells, `flu_top` (partitions as cells) | 15,000 estimated by the specification; the plan's corrected size 37,000 synthesized, about 47,000 placed | 45,215 placed (37,331 synthesized) | clean build sign-off |
 
 What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`, with the pin order and the top's corrected
 size), the review table (`doc/design_review.rst`), the protocol model check (`make model`), the reference model
 (`model/`), the RTL, the testbench with coverage and mutants above their bars at both levels, the constraints, the
-partition (SIGNOFF PASS in the clean build), and at the top: hold, slew, clock slew, port skew, IR drop, DRC, LVS,
-routing, levels, equivalence, the scan chains and four-state simulation, the pin order, the block targets, and the
-integration notes (`doc/integration.rst`).
+partition (SIGNOFF PASS in the clean build), and at the top: setup, clock slew, port skew, IR drop, DRC, LVS,
+routing, levels, equivalence, the scan chains and four-state simulation, flat setup, the pin order, the block
+targets, and the integration notes (`doc/integration.rst`).
 
-What is open is listed in `signoff/pending` with its figure: the top's setup (-2.25 ps on one endpoint), flat timing,
-flat clock skew, the trunk wire off its layers at both levels, and the hand-off, whose `make handoff` writes every view but fails on the rule report. One top mutant survives (the stamp
-register file's read clock inverted, which reads the same word half a cycle early in an update slot; argued
-equivalent, not proved). A top sign-off needs about 40 GB, so on this 47 GB machine it runs alone: during this
-build's top sign-off the out-of-memory killer stopped every other run on the machine.
+What is open is listed in `signoff/pending` with its figure: the top's hold (-0.103 ps on one scan connection, which
+flat timing also reads), one pin over the slew limit at the top, flat clock skew, the trunk wire off its layers at
+both levels, and the hand-off, whose `make handoff` writes every view but fails on the rule report. One top mutant
+survives (the stamp register file's read clock inverted, which reads the same word half a cycle early in an update
+slot; argued equivalent, not proved). A top sign-off needs about 30 GB in its main process, so on this 47 GB machine
+it runs alone: during release 1.0's top sign-off the out-of-memory killer stopped every other run on the machine.
 
 ## Release 1.0
 
@@ -112,7 +122,7 @@ build's top sign-off the out-of-memory killer stopped every other run on the mac
 | built by | `make -j 2 signoff SIGNOFF_JOBS=8` on a fresh clone, empty `HOME`, 27 December 2026 (`runs/make_signoff.rst`, ninth attempt) |
 | `flu_pipe` | signed off: SIGNOFF PASS (27 checks recorded, 28 with the release bars) |
 | `flu_top` | not signed off: SIGNOFF FAIL, setup -2.25 ps at SS on one endpoint (the other two failures were stale pending rows) |
-| listed | the rows of `signoff/pending`, each with its best figure and cause |
+| listed | the rows of `signoff/pending` at commit 2279998 and the open items of `doc/integration.rst`, each with its best figure and cause |
 | views | `make -j 2 handoff` of commit 6103e0c on that build (its scripts are those of 2279998, each model a target of its own): all 25 files in `build/handoff/`, layout check and pin order pass, the target fails on the rule report; `make model-check`: PASS, the top's six models within 0.2 ps of flat timing and the partition's three views within 0.3 ps |
 
 To build the release, check out commit 2279998, run `make -j 2 signoff SIGNOFF_JOBS=8` (about 5 hours, alone on a
