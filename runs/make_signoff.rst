@@ -469,6 +469,9 @@ at ``u_update.u_miss.u_winner_gate``), which commit a366e7a addresses. The centr
 drop from 1.88% to 1.50% (the emulation on top run 25's database had predicted 1.55%), and the peak left the clock buffers for the
 stamp register file. Of the two misses, the hold stage stopped at -0.1 ps after its only move, the capture leaf's
 SLVT swap (``eco_signoff: ... hold -2.3 -> -0.1 ps``); commit 68fae92 lets it try the buffers above the leaf, which
-on this database gives +1.9 ps. The slew pin's net was under 256 ps on the first route, so the ECO neither upsized
-nor split it, and the second route laid it 33% slower; no fix is committed for it. The hand-off views and the
+on this database gives +1.9 ps. The slew pin's net, ``net15880``, is a 118 um run on M2 from a BUFx3 (``place15894``,
+x = 575.1 um) to ``place15893`` (x = 693.5 um), and both routes laid it the same way. The ECO neither upsized nor
+split its driver, although its own extraction after the second route reads the same 339.4 ps at SS as sign-off (a
+session at the slow corner alone); the ECO does not check slew after that route, and why its first-route pass let
+the driver through was not traced. No fix is committed for it. The hand-off views and the
 model check were not run on this build, so release 1.0 stays the release.

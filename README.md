@@ -25,8 +25,8 @@ off**. Its recorded sign-off says SIGNOFF FAIL with 26 checks passing and two mi
 - hold: -0.103 ps at FF in both modes on one of 21,063 endpoints, the scan connection into
   `u_update.u_miss.g_buffer[2].entry[26]`. The ECO's hold stage had swapped the capture leaf to SLVT (-2.3 to
   -0.1 ps) and had no further move.
-- slew: one pin over the 320 ps limit at SS, `place15893/A` at 339.4 ps, on a net that the ECO's second route laid
-  anew.
+- slew: one pin over the 320 ps limit at SS, `place15893/A` at 339.4 ps, at the end of a 118 um run on M2 from a
+  BUFx3 that the ECO neither upsized nor split.
 
 Setup (+1.35 ps at SS, where release 1.0 missed by 2.25 ps), clock slew (39.1 ps), port skew (34.7 ps on `clk`), IR
 drop (VDD 1.50%, VSS 1.47%, where release 1.0 read 1.88%), DRC, LVS, routing, levels, equivalence, bench, coverage
