@@ -79,3 +79,11 @@ The arrivals were read in a session of their own on each final database and its 
 register and SRAM clock pin. No top was built on run 22's views, so the flat skew with them is not measured; the
 estimate from release 1.0's flat arrivals with the partition's shift added is 84 to 90 ps at SS. The remaining
 router jog keeps the rule report failing.
+
+Top run 33 took main at commit 7bcd7d6 through global routing on run 22's views at eight threads, to see the top's
+flow with every change since the tenth attempt before a clean build. It finished with 0 overflow, hold +4.9 ps and
+setup -13.3 ps in the flow's own timing, at ``scan_out[12]``, the output of pipe 3's chain 0 (the tenth attempt read
++1.21 ps at the same stage, where ``scan_out`` paths were not the worst). The clock tree and global-route stages ran
+the gate-aware rebalance without error, and it kept the stages of ``u_command.g_read[2]`` and two filter entry gates.
+The run was not routed, so whether the ECO closes ``scan_out[12]`` is not known.
+

@@ -592,6 +592,18 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router and DRC)
      - 45,215 cells, 811,049 um of wire
      - ``make_signoff.rst``
+   * - top 33
+     - flu_top
+     - global route of main at commit 7bcd7d6 (read strobe kept last, gate-aware rebalance) on partition run 22's
+       views, eight threads; the rebalance kept the stages of three gate groups (``u_command.g_read[2]``, two filter
+       entries); worst endpoint ``scan_out[12]`` in the flow's own timing
+     - -13.3
+     - -13.3
+     - +4.9
+     - 0
+     - not run
+     - not measured
+     - ``flu_pipe_twins_and_trunk.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with
