@@ -85,5 +85,8 @@ flow with every change since the tenth attempt before a clean build. It finished
 setup -13.3 ps in the flow's own timing, at ``scan_out[12]``, the output of pipe 3's chain 0 (the tenth attempt read
 +1.21 ps at the same stage, where ``scan_out`` paths were not the worst). The clock tree and global-route stages ran
 the gate-aware rebalance without error, and it kept the stages of ``u_command.g_read[2]`` and two filter entry gates.
-The run was not routed, so whether the ECO closes ``scan_out[12]`` is not known.
+Timed in mode ``func`` at SS on global-route parasitics, the path reads -10.6 ps: 574.8 ps from
+``u_pipe3/clk`` to ``u_pipe3/scan_out[0]``, then 164 ps through a BUFx6f and a BUFx24 to the north edge. Run 22's
+views give that output the same delays as run 20's (within 1.3 ps), so the miss lies in the top's placement of the
+path. The run was not routed, so whether the ECO closes it is not known.
 
