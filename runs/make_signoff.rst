@@ -473,5 +473,7 @@ on this database gives +1.9 ps. The slew pin's net, ``net15880``, is a 118 um ru
 x = 575.1 um) to ``place15893`` (x = 693.5 um), and both routes laid it the same way. The ECO neither upsized nor
 split its driver, although its own extraction after the second route reads the same 339.4 ps at SS as sign-off (a
 session at the slow corner alone); the ECO does not check slew after that route, and why its first-route pass let
-the driver through was not traced. No fix is committed for it. The hand-off views and the
+the driver through was not traced. Its log shows ``repair_design`` warning just ahead of that pass that it has no
+estimated parasitics and uses wire load models (EST-0027), so a net that the repairs touched may have been judged
+without its routed wire. No fix is committed for it. The hand-off views and the
 model check were not run on this build, so release 1.0 stays the release.
