@@ -144,11 +144,12 @@ register on ``clk`` and ``cfg_rst_n`` from a register that changes only at the `
 
    * - reset
      - minimum length
-     - clears
+     - resets
      - after its release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - every ``clk`` register, including the divider and the slot counter, so ``clk_cfg`` stops. The ``clk_cfg``
+     - every ``clk`` register to its reset value (``RDATA0`` to ``RDATA3`` are not reset), including the divider
+       and the slot counter, so ``clk_cfg`` stops. The ``clk_cfg``
        domain is held in reset until two ``clk_cfg`` edges after the release.
      - every row of every macro is written to zero, and ``req<p>_ready`` first rises within 300 cycles. The first
        AXI4-Lite transfer can be taken at the fifth ``clk`` edge after the first edge that samples ``rst_n`` high.

@@ -746,9 +746,9 @@ where two requests meet on one entry or resource.
    * - full exception queue
      - the record is dropped and counted in ``EXCEPTION_DROPS``, and the key stays in the filter
    * - miss arbitration
-     - among the pipes whose miss buffer is full and whose mask bit is clear, the lowest pipe number wins and sets its
-       mask bit, which stays set until every other pipe whose miss buffer is full has won once (the hierarchical common
-       bus paper, section 3.2), so no pipe wins twice while another requesting pipe waits
+     - among the pipes whose miss buffer is full, the lowest pipe number that is not masked wins. A pipe is masked
+       while another pipe whose miss buffer is full has not won since this pipe's last win, and no pipe is masked
+       after ``rst_n`` (the hierarchical common bus paper, section 3.2).
    * - update slot arbitration
      - a control-plane command first, then an insertion, then an aging delete
 

@@ -124,8 +124,8 @@ Miss arbiter and insertion
 
 Each pipe's miss report enters a one-entry miss buffer, and a newer report is dropped while the buffer is full. In every
 pair in which the insertion queue can take another insertion, the miss arbiter picks one buffer with the fairness mask
-of the hierarchical common bus paper (section 3.2): a pipe's mask bit is set when it wins and stays set until every
-other pipe that requests has won once, and the lowest unmasked pipe wins. The winner, read in pair *r*, is handled as
+of the hierarchical common bus paper (section 3.2): a pipe is masked while another requesting pipe has not won since
+its last win, and the lowest unmasked pipe wins. The winner, read in pair *r*, is handled as
 follows.
 
 #. It is dropped if insertion is disabled, if its lookup read an uncorrectable row, if *r* is 16 or more pairs old, if its
