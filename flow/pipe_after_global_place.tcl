@@ -65,6 +65,21 @@ foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
     lappend channels [list $gap_x0 $gap_x1 [expr {[lindex $west 2] - round(0.27 * $dbu)}]]
 }
 set die_top [[$block getDieArea] yMax]
+
+# Spot in the top row of the way channel nearest a point in x, for a cell of some width
+proc channel_top {channels pin_x width} {
+    set best ""
+    foreach channel $channels {
+        lassign $channel x0 x1 top
+        set spot_x [expr {min(max($pin_x, $x0), $x1 - $width)}]
+        set distance [expr {abs($spot_x - $pin_x)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $spot_x $top]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -82,19 +97,33 @@ foreach bterm [$block getBTerms] {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     lassign [$buffer getLocation] x y
     if {abs($x - $pin_x) + abs([$box yMin] - $y) < 40 * $dbu} continue
-    set best ""
-    foreach channel $channels {
-        lassign $channel x0 x1 top
-        set width [[$buffer getMaster] getWidth]
-        set spot_x [expr {min(max($pin_x, $x0), $x1 - $width)}]
-        set distance [expr {abs($spot_x - $pin_x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $spot_x $top]
-        }
-    }
-    $buffer setLocation [lindex $best 1] [lindex $best 2]
+    $buffer setLocation {*}[channel_top $channels $pin_x [[$buffer getMaster] getWidth]]
     incr moved
 }
 puts "port buffers: $moved north output buffers moved to the top of the nearest way channel"
+
+# Move each north input's port buffer to the top of the way channel nearest its pin
+# The placer pulls an input's port buffer to the logic that it drives, up to 170 um from the pin, and the top's driver
+# then drives that wire inside the partition. The partition's view lumps the wire's capacitance at the pin and times
+# it from an ideal edge there, so the top's timing through the view read such paths up to 10 ps better than flat
+# timing. With the buffer at the channel's top, the wire behind the pin is short and the partition drives the rest.
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk rst_n}} continue
+    set box [$bterm getBBox]
+    if {[$box yMax] < $die_top - $dbu} continue
+    set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        puts "port buffers: [$bterm getName] left, with [llength $loads] loads and not one port buffer"
+        continue
+    }
+    set buffer [lindex $loads 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lassign [$buffer getLocation] x y
+    if {abs($x - $pin_x) + abs([$box yMin] - $y) < 20 * $dbu} continue
+    $buffer setLocation {*}[channel_top $channels $pin_x [[$buffer getMaster] getWidth]]
+    incr moved
+}
+puts "port buffers: $moved north input buffers moved to the top of the nearest way channel"
 
 source $::env(FLU_ROOT)/flow/after_global_place.tcl
