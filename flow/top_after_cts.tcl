@@ -12,7 +12,7 @@ foreach driver $::top_fixed_taps {
     }
 }
 
-# Hang each SRAM clock pin on the nearest register leaf below the top's taps
+# Find the register leaves below the top's taps
 # Only buffers are followed down from the taps, so a leaf behind a clock gate or on a partition's trunk is never
 # chosen. The tree builder's dummy loads (clkload*) are buffers or mostly inverters with a floating output, so a net
 # counts as a leaf only where none of its buffers drives a net.
@@ -68,14 +68,82 @@ proc hang_on_nearest_leaf {pin leaves} {
     puts "clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName], driver\
         [expr {$best_distance / double($dbu)}] um away"
 }
+
+# Give each SRAM's clock pins a leaf of their own beside the macro
+# A buffer like the nearest leaf's driver, on that driver's input net, drives the macro's clock pins from its edge. A
+# register file's two clock pins load 50 fF, more than most leaves' registers, and on a register leaf they took the
+# leaf's registers over the clock slew limit and their own wire to 103 ps at TT.
+proc sram_clock_leaf {inst_name pin_names leaves} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $inst_name]
+    set pins [lmap pin_name $pin_names {$inst findITerm $pin_name}]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set best ""
+    foreach net $leaves {
+        set driver [clock_net_driver $net]
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no register leaf for $inst_name"
+    }
+
+    # Place the buffer outside the macro's halo, on the edge nearest its clock pins
+    set master [$best getMaster]
+    set width [$master getWidth]
+    set box [$inst getBBox]
+    set halo [expr {round($::floorplan(halo) * $dbu)}]
+    set row [expr {round(0.27 * $dbu)}]
+    set spot ""
+    foreach {gap x y} [list \
+        [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $halo - $width}] $pin_y \
+        [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $halo}] $pin_y \
+        [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $halo - $row}] \
+        [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $halo}]] {
+        if {$spot eq "" || $gap < $spot_gap} {
+            set spot [list $x $y]
+            set spot_gap $gap
+        }
+    }
+    set core [$block getCoreArea]
+    set x [expr {min(max([lindex $spot 0], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([lindex $spot 1], [$core yMin]), [$core yMax] - $row)}]
+
+    set name "sram_clock_leaf_[regsub -all {\W} $inst_name _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach pin $pins {
+        $pin connect $net
+    }
+    puts [format "clock: %s %s on %s at (%.1f, %.1f) um, beside leaf %s %.1f um away" $inst_name $pin_names $name \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+set sram_pins {}
 foreach {inst_name pin_name} $::sram_clock_nets {
-    hang_on_nearest_leaf [[$block findInst $inst_name] findITerm $pin_name] $leaves
+    dict lappend sram_pins $inst_name $pin_name
+}
+dict for {inst_name pin_names} $sram_pins {
+    sram_clock_leaf $inst_name $pin_names $leaves
 }
 
 # Hang the reset register beside the divider on the nearest register leaf
 # It is placed at the clock root, away from its cluster, and the tree builder left it at the end of a 62 um leaf
 # wire with 89 ps of clock slew at TT on run 16.
 hang_on_nearest_leaf [[$block findInst {u_reset.rst_q_n$_DFF_P_}] findITerm CLK] $leaves
+
+# Bring far leaf drivers onto their registers before the tree is timed and balanced
+source $::env(FLU_ROOT)/flow/clock_leaves.tcl
+move_far_leaf_drivers $block 30
 
 # Time the tree as built
 set_propagated_clock [all_clocks]
