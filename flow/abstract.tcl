@@ -38,7 +38,7 @@ write_timing_model -library_name flu_pipe_$view_corner -cell_name flu_pipe $::en
 # 10 fF at the pin then came out up to 38 ps early at the fast corner (run 15), so the routed views get the measured
 # tables instead. Placement estimates keep the writer's tables.
 # The inputs' setup and hold are measured at each transition up to the inputs' 320 ps limit (below), with the
-# derates that the writer used.
+# constraints' derates, before the derates are lifted for the outputs.
 if {$stage eq "6_final"} {
     source $::env(FLU_ROOT)/scripts/model_ports.tcl
     set transitions {0 40 80 160 240 320}

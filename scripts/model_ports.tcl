@@ -230,19 +230,25 @@ proc rewrite_model {path loads outputs checks} {
     return $changed
 }
 
-# Measure how each input's setup and hold depend on the slew at the input
-# The model writer times every input with a sharp edge and writes its setup and hold as scalars. Inside the partition
-# a slow edge at the pin slows the path behind it: a 155 ps edge at upd_way[0] costs 21.5 ps of setup into pipe 3's
-# secret clock gate (partition run 20 at the slow corner), which the top, timing the partition through its views,
-# never saw. Each input is timed at each transition, and the loss of its worst setup and hold slack from the first
-# transition, which must be the writer's sharp edge, is returned as the change of its margins, by check and edge.
+# Measure each input's setup and hold at each slew at the input
+# The model writer times every input with a sharp edge and writes its setup and hold as scalars, and its margins
+# leave out the constraints' early and late derates: rst_n's setup came out 17.8 ps short of the partition's own
+# timing at the slow corner. Each input is therefore timed with the constraints' derates from a zero input delay at
+# the edge of its clock's port, with no clock uncertainty, at each transition. A slack then gives the margin itself:
+# setup is the period less the setup slack, and hold the negated hold slack. Returns the margins in ps by check and
+# edge. The inputs are left at that delay and the clocks without uncertainty, which the later output tables do not
+# read.
 proc characterize_input_transitions {transitions} {
-    if {[lindex $transitions 0] != 0} {
-        error "model_ports: the first input transition must be 0, the model writer's"
-    }
     set inputs [all_inputs -no_clocks]
-    set base {}
-    set deltas {}
+    set port_clocks [lmap clock [all_clocks] {expr {[$clock is_generated] ? [continue] : $clock}}]
+    if {[llength $port_clocks] != 1} {
+        error "model_ports: input margins need exactly one port clock, not [llength $port_clocks]"
+    }
+    set clock [lindex $port_clocks 0]
+    set period [to_ps [$clock period]]
+    set_input_delay 0 -clock $clock $inputs
+    set_clock_uncertainty 0 [all_clocks]
+    set margins {}
     foreach transition $transitions {
         set_input_transition $transition $inputs
         foreach port $inputs {
@@ -251,18 +257,8 @@ proc characterize_input_transitions {transitions} {
                 foreach edge {rise fall} {
                     set slack [get_property $port slack_${side}_$edge]
                     if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-                    if {$transition == 0} {
-                        dict set base $name $check $edge $slack
-                        dict set deltas $name $check $edge {}
-                        continue
-                    }
-                    if {![dict exists $base $name $check $edge]} {
-                        error "model_ports: $name has a $side $edge slack at $transition ps but none at 0 ps"
-                    }
-                    # Setup is the period less the input delay and the slack, hold the input delay less the
-                    # slack, so each margin grows by what its slack loses
-                    set change [expr {[dict get $base $name $check $edge] - $slack}]
-                    dict with deltas $name $check { lappend $edge $change }
+                    set margin [expr {$check eq "setup" ? $period - $slack : -$slack}]
+                    dict lappend margins [list $name $check $edge] $margin
                 }
             }
         }
@@ -272,16 +268,12 @@ proc characterize_input_transitions {transitions} {
     # An input that is not timed at every transition (test_mode, held by case analysis) keeps the writer's scalars
     set tables {}
     set untimed {}
-    dict for {name checks} $deltas {
-        dict for {check edges} $checks {
-            dict for {edge changes} $edges {
-                if {[llength $changes] != [llength $transitions] - 1} {
-                    lappend untimed "$name $check $edge"
-                    continue
-                }
-                dict set tables $name $check $edge [linsert $changes 0 0.0]
-            }
+    dict for {key values} $margins {
+        if {[llength $values] != [llength $transitions]} {
+            lappend untimed [join $key]
+            continue
         }
+        dict set tables {*}$key $values
     }
     if {[llength $untimed]} {
         puts "model_ports: [llength $untimed] input checks not timed at every transition keep their scalars: [join $untimed {, }]"
@@ -290,9 +282,8 @@ proc characterize_input_transitions {transitions} {
 }
 
 # Write each input's setup and hold as tables over the input's transition
-# Every scalar rise or fall constraint of a setup_rising or hold_rising arc of a measured input becomes a table:
-# the writer's value at the sharp edge plus the measured change at each transition (a slower edge raises setup and
-# lowers hold). Returns the number of constraints rewritten. A constraint of a measured input that can't be read, or
+# Every scalar rise or fall constraint of a setup_rising or hold_rising arc of a measured input becomes the table of
+# its measured margins. Returns the number of constraints rewritten. A constraint of a measured input that can't be read, or
 # no constraint rewritten at all, stops the run; measured inputs without such arcs are named in the log.
 proc rewrite_input_checks {path transitions tables} {
     set in [open $path]
@@ -327,7 +318,7 @@ proc rewrite_input_checks {path transitions tables} {
             if {![dict exists $tables $pin $check $edge]} {
                 error "model_ports: $pin has a $check $edge constraint but no measured $edge slack"
             }
-            set values [lmap change [dict get $tables $pin $check $edge] {expr {$value + $change}}]
+            set values [dict get $tables $pin $check $edge]
             lappend text "$indent${edge}_constraint(input_transition) \{" \
                 "$indent  index_1(\"[number_list $transitions]\");" "$indent  values(\"[number_list $values]\");" \
                 "$indent\}"
