@@ -461,24 +461,45 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
         incr taken_back
     }
 }
-set list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
-dict for {name master} $swapped {
-    puts $list "$name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
-}
-close $list
 puts "eco: [dict size $swapped] cells to SLVT, $taken_back taken back for hold"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Report the pins over the specification's slew limit, which only a new route can mend
-set over 0
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin slew_max] > 320} {
-        incr over
-        if {$over <= 20} {
-            puts [format "eco: slew %.1f ps at %s" [get_property $pin slew_max] [get_full_name $pin]]
+# Swap the drivers of the pins over the specification's slew limit to their SLVT twins
+# The second route lays every net anew and can take a long net over the limit that the first route's extraction had
+# under 80% of it. A twin keeps every wire, and its stronger drive lowers the slew. The swaps join the list above.
+# A pin that stays over the limit is reported, since only a new route can mend it.
+proc over_limit_pins {} {
+    set found {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin slew_max] > 320} {
+            lappend found $pin
         }
     }
+    return $found
 }
-puts "eco: $over pins over the 320 ps slew limit after the second route"
+set slew_swaps 0
+foreach pin [over_limit_pins] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set name [[sta::sta_to_db_inst $inst] getName]
+        if {[dict exists $swapped $name]} continue
+        set twin [slvt_twin $inst]
+        if {$twin eq ""} continue
+        dict set swapped $name [get_name [get_lib_cells -of_objects $inst]]
+        replace_cell $inst $twin
+        incr slew_swaps
+    }
+}
+set list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name master} $swapped {
+    puts $list "$name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+}
+close $list
+puts "eco: $slew_swaps drivers over the slew limit to SLVT"
+set over [over_limit_pins]
+foreach pin [lrange $over 0 19] {
+    puts [format "eco: slew %.1f ps at %s" [get_property $pin slew_max] [get_full_name $pin]]
+}
+puts "eco: [llength $over] pins over the 320 ps slew limit after the second route"
