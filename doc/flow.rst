@@ -51,8 +51,11 @@ placement parasitics after resizing (``flow/after_resize.tcl``), ahead of detail
 clock tree. After the clock tree, ``flow/after_cts.tcl`` reads the constraints again with ``clock_tree_built`` set, so
 that the port budgets count from the built tree, and then repairs setup and hold at both corners.
 
-At the top, ``flow/top_before_cts.tcl`` lays the H-tree and the taps, and ``flow/top_after_cts.tcl`` hangs the SRAM
-clock pins on register leaves, splits clock leaves whose slew is over 50 ps, delays each group of registers (a
+At the top, ``flow/top_before_cts.tcl`` lays the H-tree and the taps, and ``flow/top_after_cts.tcl`` gives each
+SRAM's and register file's clock pins a leaf of their own (a buffer like the nearest register leaf's driver, fed from
+that driver's input and placed at the macro's edge, since a register file's two 25 fF pins took a register leaf over
+the clock slew limit), moves each leaf driver that stands more than 30 um from its registers onto them with its dummy
+loads (``flow/clock_leaves.tcl``, below), splits clock leaves whose slew is over 50 ps, delays each group of registers (a
 register tap or one clock gate) with a chain of ``BUFx2`` until its mean latency meets the partitions' registers, and
 repairs. Two groups aim apart (``clock_group_offsets`` in ``flow/top_clock.tcl``): the tap of the column east of pipe
 3, which clocks the exception queue's output registers, pointers and count, 30 ps late for ``exq_ready``, and the
@@ -118,8 +121,10 @@ stages. Everything is measured before the first edit, since a changed net keeps 
 group's stages count at the delay measured across its own chain (on run 21 the chains' mean is 21.7 ps at SS). On
 run 21's final layout this adds one stage at pipe 0's pin, removes one from 47 groups and adds one to the
 configuration clock's tap. It then moves every clock leaf driver that stands more than 30 um from the
-centre of its registers onto that centre (``flow/clock_leaves.tcl``), so that the long wire lies on the driver's
-input and drives one pin: on top run 21 one leaf driver of the miss arbiter's gated clock stood 80 um from its five
+centre of its registers onto that centre again (``flow/clock_leaves.tcl``), so that the long wire lies on the driver's
+input and drives one pin. A leaf's loads are its register clock pins and the tree builder's dummy loads, which move
+with the driver, because the tree builder leaves some leaf drivers with a dummy load at a branch point of its
+H-tree, far from their registers. On top run 21 one leaf driver of the miss arbiter's gated clock stood 80 um from its five
 registers, which read 63.9 ps of clock slew at TT after the second route, and with the move (top run 22, ten drivers
 moved) the worst clock pin reads 57.1 ps. The hold repair and the delay stages after it estimate
 the nets that they change from the placement, while all others keep their extracted parasitics (on run 16 the
@@ -141,8 +146,8 @@ every wire in place, so no route follows; they are written to ``5_4_eco_swaps.tx
 makes them on the ECO's database (which this session's extraction has changed) and fails on a cell whose outline
 would change. On run 19's ECO layout a trial swapped 148 cells and took setup from -66.85 to +0.5 ps in the ECO's own
 timing, with hold unchanged at -6.15 ps; on run 20 the ECO swapped 133 cells (-48.2 to +0.9 ps), and sign-off read
-+1.4 ps. SLVT cells may be 28% of the total. Pins over the slew limit after the
-second route are listed in the log; only a new route could mend them. A trial that upsized one such driver and
++1.4 ps. SLVT cells may be 28% of the total. The driver of each pin over the slew limit after the second route
+goes to its SLVT twin too, on the same list, and pins still over are listed in the log; only a new route could mend them. A trial that upsized one such driver and
 routed in detail with the other wires in place stopped at DRT-1231 (a pin without an access point), so the ECO does
 not route a third time. At the top, ``flow/eco_signoff.tcl`` then times the swapped layout as sign-off does: the fast corner alone, in mode
 ``func``, with sign-off's clock definitions, and with the parasitics read before the constraints, because the port
@@ -294,12 +299,13 @@ over the macros on M5 and M6. The two ``fakeram_256x64`` action macros face each
 in the south half, over the result pins. The hash, decoders, compares and request logic fill the rest of the south
 half.
 
-The port buffers of the north outputs stand at the top of the way channel nearest their pins
-(``flow/pipe_after_global_place.tcl``, after global placement and before resizing). Left where the placer pulls them,
-beside the logic in the south half, each drove 90 to 160 um of wire past the macros to its pin, and no driver size
+The port buffers of the north outputs, and of the north inputs other than ``clk`` and ``rst_n``, stand at the top of
+the way channel nearest their pins (``flow/pipe_after_global_place.tcl``, after global placement and before
+resizing). Left where the placer pulls them, beside the logic in the south half, each output's buffer drove 90 to 160 um of wire past the macros to its pin, and no driver size
 mends a wire of that resistance (partition run 18: a ``BUFx16f`` still gave 354 ps). With the buffer at the
 channel's top, the long wire ends at a cell input, which resizing repairs with repeaters, and no output is over
-101 ps at its pin (partition run 19). The partition repairs slew to 20% below the limit in every stage
+101 ps at its pin (partition run 19). An input's buffer stood up to 171 um from its pin, and the top's driver then drove that
+wire, which the partition's view lumps at the pin. The partition repairs slew to 20% below the limit in every stage
 (``SLEW_MARGIN``), as the top does, because routed wires read slower than each stage's estimate.
 
 The core width follows from the slices, 4 x (2 x 16.72 + 10.584) = 176.15 um. The height then follows from the
@@ -1194,12 +1200,11 @@ written from placement keep the writer's tables. Note that a change of the views
 From the routed partition it also writes each input's setup and hold as tables over the input's transition (0, 40,
 80, 160, 240 and 320 ps, up to the inputs' limit) instead of the writer's single values. The writer times every input
 with a sharp edge, but a slow edge at the pin slows the path behind it: on partition run 20 at the slow corner, a
-155 ps edge at ``upd_way[0]`` costs 21.5 ps of setup into pipe 3's secret clock gate. In the writer's session each
-input is timed at each transition, and the slack that its worst setup and hold paths lose against the sharp edge is
-added to the writer's value (``scripts/model_ports.tcl``), so setup rises and hold falls with the edge. Top run 25,
-timed at the slow corner in ``func`` with partition run 17's views rewritten this way, reads -13.8 ps at
-``u_pipe3/upd_way[0]``, where flat timing reads -13.3 ps and the writer's single values read +2.3 ps; the top's
-repair now sees that path. ``test_mode``, held by case analysis, is not timed and keeps its single values. The
+155 ps edge at ``upd_way[0]`` costs 21.5 ps of setup into pipe 3's secret clock gate. The writer's margins also leave
+out the constraints' 5% early and late derates, 17.8 ps of every input's setup and hold at the slow corner. In the
+writer's session each input is therefore timed at each transition with the derates, from a zero input delay at the
+clock port's edge and no clock uncertainty, and the margins are taken from the slacks (setup is the period less the
+setup slack, hold the negated hold slack; ``scripts/model_ports.tcl``). ``test_mode``, held by case analysis, is not timed and keeps its single values. The
 views' stamp in the ``Makefile`` is also older than ``scripts/model_ports.tcl`` after a change of that script, so the
 views are written again then.
 
