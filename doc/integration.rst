@@ -7,11 +7,10 @@ returns their results on its south edge, and it queues the keys that find no fre
 1.0 GHz clock and is configured over AXI4-Lite on its north edge. The ports, registers and ordering rules are given in
 ``doc/interface.rst``.
 
-Unless a table says otherwise, the figures in these notes are measured on release 1.0, the clean build of commit
-2279998, whose records are in ``runs/``. The partitions' y position, their reserved M6 tracks and the exception
-queue's pins are given instead as the eleventh attempt placed them (``runs/make_signoff.rst``), since no release has been
-built with them yet.
-The block is not signed off yet, and the misses that concern you are listed under `Open items`_.
+Unless a table says otherwise, the figures in these notes are measured on the twelfth attempt, both levels built
+from a clean clone at commit c1e44c0, whose records are in ``runs/`` (``runs/make_signoff.rst``). The hand-off views
+of `Views`_ were last written for release 1.0, the clean build of commit 2279998. The block is not signed off yet,
+and the misses that concern you are listed under `Open items`_.
 
 Outline and orientation
 -----------------------
@@ -35,8 +34,8 @@ Pins
 Every signal pin is an M5 shape 0.024 um wide and 0.192 um deep on the south or the north edge. The west and east
 edges have no pins. The order of the port groups is stated in the section Pin order of ``doc/interface.rst``, and
 ``make pin-order`` checks the routed layout against it. It writes every pin's layer and the centre of its shape to
-``build/checks/pin_order_flu_top.txt``, which is also a hand-off item. On release 1.0 the check passed with 910 pins
-on the south edge and 158 on the north edge, all in the stated order.
+``build/checks/pin_order_flu_top.txt``, which is also a hand-off item. On the twelfth attempt the check passed with 910
+pins on the south edge and 158 on the north edge, all in the stated order.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +103,8 @@ outputs are not, so with the block placed as ``u_flu`` the exceptions read::
     set_multicycle_path 1 -hold -through $cfg_out
 
 The specification limits the skew to 100 ps and the insertion delay to 600 ps (710 ps through the divider). The
-flat arrival times from the ``clk`` pin below come from ``make clock-skew`` on release 1.0 in mode ``func``, and the
-mean is taken over the same 22,778 ``clk`` pins from that check's list of arrivals.
+flat arrival times from the ``clk`` pin below come from ``make clock-skew`` on the twelfth attempt in mode ``func``,
+and the mean is taken over the same 22,806 ``clk`` pins from that check's list of arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -117,15 +116,15 @@ mean is taken over the same 22,778 ``clk`` pins from that check's list of arriva
      - latest (ps)
      - latest ``clk_cfg`` (ps)
    * - slow (SS)
-     - 427.5
-     - 489.6
-     - 546.6
-     - 501.6
+     - 468.7
+     - 493.7
+     - 562.7
+     - 490.2
    * - fast (FF)
-     - 277.8
-     - 312.1
-     - 359.7
-     - 285.7
+     - 280.9
+     - 316.0
+     - 360.1
+     - 279.4
 
 Every port budget counts from the mean arrival at the block's registers, not from the ``clk`` pin. You should
 therefore clock the registers that face the block about one mean arrival later than the block's ``clk`` pin, or time
@@ -210,8 +209,9 @@ other drivers and loads. Minimum delays are 0 on every port.
      - 500
      - 5000
 
-In the top sign-off of release 1.0, ``exq_ready`` meets its budget at the slow corner with 12.3 ps to spare, into the
-exception queue's data registers, the smallest setup margin of any port. Every port meets its budget in both modes at
+In the top sign-off of the twelfth attempt, ``scan_out[8]`` meets its budget at the slow corner with 12.8 ps to spare
+from pipe 2's chain output, the smallest setup margin of any port, and ``exq_ready`` with 30.6 ps into the exception
+queue's data registers. Every port meets its budget in both modes at
 every corner.
 
 Test
@@ -227,8 +227,8 @@ south. It then enters partition *p* at that partition's ``scan_in[k]``, runs thr
 leaves on ``scan_out[c]``. Every scan flop has only an inverting output and nothing else in the chains inverts, so a
 chain inverts when its length is odd. The divider's register (``u_cfg_clock_div``) is left out of the chains, because
 it is clocked at the root, some 460 ps ahead of the registers around it. The lengths below come from tracing the final
-netlists of release 1.0 with ``scripts/scan_shift.py``, and ``make scan-shift`` shifted every chain on those netlists
-with no bit wrong.
+netlists of the twelfth attempt with ``scripts/scan_shift.py``, and ``make scan-shift`` shifted every chain on those
+netlists with no bit wrong.
 
 .. list-table::
    :header-rows: 1
@@ -239,40 +239,20 @@ with no bit wrong.
      - partition flops
      - length
      - output
-   * - 0, 4, 8, 12
-     - 611
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - 613
      - 825
-     - 1,436
-     - as shifted in
-   * - 1, 9
-     - 611
-     - 826
-     - 1,437
-     - inverted
-   * - 2, 10
-     - 612
-     - 825
-     - 1,437
-     - inverted
-   * - 3, 11
-     - 611
-     - 826
-     - 1,437
-     - inverted
-   * - 5, 13
-     - 612
-     - 826
      - 1,438
      - as shifted in
-   * - 6, 14
-     - 611
-     - 825
-     - 1,436
-     - as shifted in
+   * - 1, 3, 5, 9, 11, 13
+     - 613
+     - 826
+     - 1,439
+     - inverted
    * - 7, 15
-     - 612
+     - 614
      - 826
-     - 1,438
+     - 1,440
      - as shifted in
 
 Supply
@@ -297,17 +277,17 @@ bumps themselves and in the package, is therefore outside this budget.
      - value
      - from
    * - power of one block at TT
-     - 430.0 mW (0.61 A at 0.7 V)
-     - release 1.0's top sign-off (commit 2279998), on the activity of the testbench's sustained workload
+     - 431.0 mW (0.62 A at 0.7 V)
+     - the top's sign-off, on the activity of the testbench's sustained workload
    * - of which each partition
-     - 97.3 mW
-     - release 1.0's partition sign-off, on the partition's own workload run
+     - 97.5 mW
+     - the partition's sign-off, on the partition's own workload run
    * - drop in the top's grid
-     - 1.88% VDD, 1.47% VSS (limit 2.2%)
-     - release 1.0's top sign-off, worst VDD at a clock buffer between the aging stamp register files
+     - 1.50% VDD, 1.47% VSS (limit 2.2%)
+     - the top's sign-off
    * - drop inside a partition
-     - 0.52% VDD, 0.43% VSS (limit 0.8%)
-     - release 1.0's partition sign-off
+     - 0.53% VDD, 0.42% VSS (limit 0.8%)
+     - the partition's sign-off
 
 Reserved tracks and keep-outs
 -----------------------------
@@ -315,8 +295,8 @@ Reserved tracks and keep-outs
 Every fourth M7 track across the whole block is kept empty for your nets. These tracks run north to south at x =
 0.016 + 0.256 *k* um from the block's west edge (*k* = 0 to 2998), and each takes a minimum-width (0.032 um) wire.
 ``flow/tracks.tcl`` removes them from the router's grid and ``flow/reserved.tcl`` covers each with a routing
-obstruction, so neither signal nor power shapes lie on them. The rule report of release 1.0 counted 0 signal shapes on
-them. The LEF abstract leaves them open. Apart from these tracks and the M6 tracks below, you must keep M1 to M7 over
+obstruction, so neither signal nor power shapes lie on them. The rule report of the twelfth attempt counted
+0 signal shapes on them. The LEF abstract leaves them open. Apart from these tracks and the M6 tracks below, you must keep M1 to M7 over
 the block free of your wiring, and keep your signal wiring off M8 and M9, which carry the block's supply mesh.
 
 Inside each partition every fourth M6 track is kept empty as well. These tracks run west to east at y =
@@ -364,9 +344,9 @@ and fast Liberty views. The power and the drop rest on the specification's macro
 Open items
 ----------
 
-The misses below fall under the rows of ``signoff/pending``, and their records are in ``runs/``. They come from
-release 1.0, the clean build of commit 2279998 (``make -j 2 signoff`` on a fresh clone), from its sign-off or from the
-project's own checks on its layouts. The partition is signed off; the top is not.
+The misses below fall under the rows of ``signoff/pending``, and their records are in ``runs/``. They come from the
+twelfth attempt, from its sign-off or from the project's own checks on its layouts. The partition is signed off; the
+top is not.
 
 .. list-table::
    :header-rows: 1
@@ -374,12 +354,12 @@ project's own checks on its layouts. The partition is signed off; the top is not
 
    * - item
      - figure
-   * - setup in the top
-     - -2.25 ps at SS on one endpoint, from ``u_pipe3/upd_rvalid`` into the enable of a read clock gate of the
-       command block
-   * - flat setup
-     - -17.0 ps at SS from ``rst_n`` into pipe 0's reset register, -6.1 ps into pipe 3's secret clock gate enable
-   * - flat clock skew
-     - 119.1 ps at SS (81.9 ps at FF) against 100 ps
+   * - slew in the top
+     - one pin over the 320 ps limit at SS, 327.5 ps at the end of a 143 um net in the exception queue's column
+   * - clock skew report
+     - flat skew 94.0 ps at SS (79.2 ps at FF) meets the 100 ps limit, but ``report_clock_skew`` reads 466.0 ps
+       because it counts the divider's register at the root
    * - clock trunk layers
-     - 118.4 um of trunk wire off M6 and M7 in the top, 17.5 um off M5 and M6 in the partition (rule report)
+     - 54.7 um of trunk wire off M6 and M7 in the top, 1.119 um off M5 and M6 in the partition (rule report)
+   * - hand-off
+     - ``make handoff`` writes every view but fails on the rule report; it was last run on release 1.0

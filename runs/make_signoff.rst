@@ -555,3 +555,73 @@ the clock tree (68fae92).
      - pass on the RTL and on both final netlists (0 unknown samples of the 17 control outputs over 759 cycles)
 
 Both records in ``runs/signoff.csv`` are this build's. The hand-off and the model check were not run.
+
+Twelfth attempt (commit c1e44c0)
+--------------------------------
+
+Both levels were built again from a fresh clone with an empty ``HOME``, with the clock-leaf and boundary mends of
+``runs/flu_top_boundary.rst``. ``make abstract-pipe`` started at 15:28 on commit 30317a2, and the clone was brought to
+each later commit with ``git pull`` before the stage that reads the changed files (the views' script before the views,
+the ECO's script before the ECO ran again). The partition ran at eight threads, and ``make -j 2 final-top signoff-pipe
+SIGNOFF_JOBS=3 NUM_CORES=12`` built the top at twelve threads from 17:18 on commit c1e44c0, where both levels were
+signed off. The own checks ran beside the top's sign-off under a memory guard that paused them below 9 GB free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - finished at
+     - outcome
+   * - partition synthesis to its first ECO
+     - 16:27 (59 min)
+     - 144 input and 306 output port buffers moved to the way channels' tops; setup +23.6 ps, hold +2.1 ps in the
+       ECO's own timing; one pin over the slew limit after the second route (``output374/A`` 333.8 ps)
+   * - ``signoff run --only slack,electrical`` on that partition (probe)
+     - 16:36
+     - slack passes (setup +24.8 ps, hold +2.1 ps); electrical fails on ``output374/A``
+   * - partition ECO again with the slew twins (3547880), final stage and three views (0f88b62)
+     - 17:18
+     - one driver to SLVT, 0 pins over the limit; the same timing. The first restart stopped at once, because the
+       ECO's recipe had copied its result over ``5_route.odb``; that file was copied again from
+       ``5_3_fillcell.odb``, the route stage's result, and the ECO then reproduced the first one's figures
+   * - partition ``signoff run --record -j 3``, beside the top's flow
+     - 17:45
+     - ``SIGNOFF PASS flu_pipe: 27 passed`` (setup +24.8 ps, hold +2.1 ps, IR drop 0.53%, clock slew 39.2 ps, port
+       skew 30.0 ps)
+   * - top synthesis, floorplan, placement, clock tree
+     - 17:40
+     - 56 leaf drivers and dummy loads moved and three SRAM leaves built in the tree stage; setup -15.4 ps, hold
+       -1.4 ps after the tree's repair in the flow's own timing
+   * - top global route
+     - 17:57
+     - 0 overflow; setup -4.4 ps, hold +5.0 ps
+   * - top detailed route
+     - 18:30 (33 min)
+     - 0 violations
+   * - top ECO, SLVT swaps, hold stage
+     - 19:09
+     - first route's extraction: setup -43.6 ps, hold -22.0 ps; no leaf driver left to move; repair to +0.1 ps;
+       7 slow nets split; after the second route -5.6 ps, 32 cells to SLVT (+8.6 ps); one driver over the slew
+       limit to SLVT, and ``_46548_/A1`` still at 327.5 ps (a ``BUFx3`` on a 143 um net in the exception queue's
+       column); hold stage at FF +2.3 ps with no swap
+   * - top final stage (GDS)
+     - 19:18
+     - built
+   * - own checks
+     - 20:04
+     - scan shift (4 partition and 16 top chains), four-state, targets, bump current, pin order and the floorplan
+       check pass. Flat timing passes: setup +7.3 ps at SS, hold +2.1 ps at FF in ``func`` and +1.7 ps in
+       ``shift``. Flat skew 94.0 ps at SS and 79.2 ps at FF (100 allowed), but the check still fails on its
+       second item (``report_clock_skew`` 466.0 ps, which counts the divider at the root). The rule report: top
+       54.7 um of trunk wire off M6-M7 in 24 segments, partition 1.119 um in 1
+   * - top ``signoff run --record -j 4``, at commit c1e44c0
+     - 20:47 (89 min)
+     - ``SIGNOFF FAIL flu_top (not signed off): 27 passed; failed: electrical``. Levels passes ("build/signoff/
+       flu_pipe/report.json says PASS"), clocks passes (worst clock pin 57.1 ps at TT, 0 of 9,811 over; port skew
+       43.1 ps at SS), setup +8.6 ps at SS, hold +1.7 ps at FF (shift; +2.3 ps in func), IR drop 1.50% VDD and 1.47%
+       VSS, LVS, routing, DRC, equivalence, bench, coverage (100% and 99.5%), mutants (28 of 30, 20 of 20) and gate
+       simulation pass. Electrical fails on ``_46548_/A1``, 327.5 ps at SS in both modes, the pin that the ECO had
+       reported
+
+Both records in ``runs/signoff.csv`` are this build's. The hand-off and the model check were not run.

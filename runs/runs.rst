@@ -626,6 +626,30 @@ typical-only SRAM views, so they are estimates. Records of each run are beside t
      - 0 (router)
      - 46,088 cells
      - ``make_signoff.rst``, ``flu_top_port_faults.rst``
+   * - make signoff 12
+     - flu_pipe
+     - ``make abstract-pipe`` on a fresh clone (commits 30317a2 to c1e44c0), eight threads, with the input port
+       buffers at the channels' tops, the derated input views and the ECO's slew twins; recorded sign-off PASS (27
+       pass)
+     - +24.8
+     - 0
+     - +2.1
+     - 0
+     - 0 (router and DRC)
+     - 22,510 cells, 54.2% util, 317,097 um of wire
+     - ``make_signoff.rst``, ``flu_top_boundary.rst``
+   * - make signoff 12
+     - flu_top
+     - the same clone at commit c1e44c0 (SRAM clock leaves, leaf drivers moved with their dummy loads), twelve
+       threads: GDS after the ECO; recorded sign-off FAIL (27 pass) on electrical only: one pin over the slew limit at
+       SS (327.5 ps); levels and clocks pass, worst clock pin 57.1 ps at TT
+     - +8.6
+     - 0
+     - +1.7
+     - 0
+     - 0 (router)
+     - 46,085 cells
+     - ``make_signoff.rst``, ``flu_top_boundary.rst``
 
 Placement rows give hold before clock tree synthesis and hold repair. Route rows 1 and 3 rest on global-route parasitics;
 rows 4 to 7, 9, 13, 15, 17, 19 and 20 and top rows 9, 14 to 17, 19 to 21 and 24 are sign-off's own figures on the routed layout (``runs/signoff.csv`` holds the recorded ones), with

@@ -10,44 +10,37 @@ implemented on ASAP7 with OpenROAD-flow-scripts as a hardened partition (`flu_pi
 
 ![flu_top routed: the four partitions in a row, the top's logic in the north strip and the exception queue's output side in the column east of pipe 3](doc/images/flu_top_routed.png)
 
-The picture is the routed top of the eleventh attempt (partition from a clean clone of commit 26b0765, top laid out
-from commit 4c6615d in the same clone; `runs/make_signoff.rst`), drawn by `scripts/draw_layout.py`. Partitions and
-macros are blue, standard cells red by density (fill, tap and end cells left out). `doc/images/flu_pipe_routed.png`
-shows the routed partition of the same build.
+The picture is the routed top of the twelfth attempt (both levels from a clean clone at commit c1e44c0;
+`runs/make_signoff.rst`), drawn by `scripts/draw_layout.py`. Partitions and macros are blue, standard cells red by
+density (fill, tap and end cells left out). `doc/images/flu_pipe_routed.png` shows the routed partition of the same
+build.
 
 ## Status
 
-The latest build is the eleventh attempt, made on 28 December 2026 at eight threads with an empty `HOME`
-(`runs/make_signoff.rst`). The partition was built by `make abstract-pipe` on a fresh clone of commit 26b0765. The
-clone was then brought to commit 4c6615d, which changes nothing that the partition reads, and `make -j 2 final-top
-signoff-pipe` laid out the top with the mends of `runs/flu_top_port_faults.rst`: four RTL faults found at the ports
-and the partitions moved onto the M6 grid, with the exception queue's pins spread along the south edge. It is the
-first top on the partition with SRAM clock twins on true leaves.
+The latest build is the twelfth attempt, made on 28 December 2026 from a fresh clone with an empty `HOME`
+(`runs/make_signoff.rst`). The partition was built at eight threads and the top at twelve, both from the flow of
+commit c1e44c0, and both levels were signed off at that commit. Against the eleventh attempt it puts each SRAM's
+clock pins on a leaf of their own, moves far clock leaf drivers with their dummy loads in the tree stage, places the
+partition's input port buffers at the way channels' tops, and writes the partition's views with the constraints'
+derates on their input margins (`runs/flu_top_boundary.rst`).
 
-The partition `flu_pipe` is **signed off**: its recorded sign-off says SIGNOFF PASS with 27 checks (setup +13.8 ps,
-hold +7.7 ps, IR drop 0.49%, clock slew 23.8 ps). The top `flu_top`, and so the block, is **not signed off**.
-Its sign-off at commit cc1b7e7, on that layout, passes setup (+0.04 ps at SS), hold (+0.63 ps at FF; the
-tenth attempt missed by 0.103 ps), slew (no pin over 320 ps; the tenth attempt had one at 339.4 ps), IR drop (VDD
-1.61%, VSS 1.47%), LVS, routing, equivalence (with the arbiter's text of 9d4c8ee), bench and coverage, and is OPEN on
-one new miss, listed in `signoff/pending`: 7 of 9,807 clock pins over the 60 ps clock slew limit at TT, worst
-`u_exq.arriving_record[96]/CLK` at 124.5 ps on a 142 um leaf net from the north strip to the exception queue's
-column. DRC, gate simulation and mutants pass too. The recorded run (`signoff run --record -j 4`,
-08:26 to 10:15, after two runs at `-j 8` were stopped by the out-of-memory killer) says SIGNOFF FAIL with 26 checks
-passing, because its `levels` check fails: the partition's sign-off report predates commit 9d4c8ee, which changed
-`rtl/flu_miss_arbiter.sv`, a top-only file that the partition's file list also names. The partition's sign-off was not
-run again.
+The partition `flu_pipe` is **signed off**: its recorded sign-off says SIGNOFF PASS with 27 checks (setup +24.8 ps,
+hold +2.1 ps, IR drop 0.53%, clock slew 39.2 ps). The top `flu_top`, and so the block, is **not signed off**: its
+recorded sign-off says SIGNOFF FAIL with 27 checks passing and electrical failed. Levels, clocks (worst clock pin
+57.1 ps at TT), setup (+8.6 ps at SS), hold (+1.7 ps at FF), IR drop (VDD 1.50%, VSS 1.47%), LVS, routing, DRC,
+equivalence, bench, coverage and mutants pass. Electrical
+fails on one pin over the 320 ps slew limit at SS, `_46548_/A1` at 327.5 ps, the end of a 143 um net from a `BUFx3`
+in the exception queue's column that the ECO's second route took over the limit. It is listed in `signoff/pending`
+since that run.
 
-Of the project's own checks on this build, scan shift, the block targets, the bump current, the pin order and the
-floorplan check (with the partitions' reserved M6 tracks on the top's grid) pass. Four-state simulation stopped at
-compilation on the RTL of that build, because Icarus refuses loop variables as indices of the miss arbiter's new
-order matrix; commit 9d4c8ee writes that matrix with constant indices, proven equivalent to the laid-out RTL by
-Yosys, and `make four-state` then passes on that RTL and the build's netlists. Flat timing misses setup by 4.5 ps at SS (`rst_n` into `u_pipe0/block_rst_n`, and 2.9 ps
-into pipe 3's secret clock gate) and meets hold (+0.6 ps at FF); the top through the partition's views reads +0.04
-ps. Flat clock skew (105.3 ps at SS, 86.0 ps at FF) and the rule report (top 26.5 um of trunk wire off its layers,
-partition 0.144 um) fail. All of these are listed in `signoff/pending`.
+Of the project's own checks on this build, flat timing passes (setup +7.3 ps at SS, hold +1.7 ps at FF), and so do
+scan shift, four-state simulation, the block targets, the bump current, the pin order and the floorplan check. Flat
+clock skew is 94.0 ps at SS and 79.2 ps at FF, within the 100 ps limit, but the clock-skew check still fails on its
+second item, which counts the divider's register at the root. The rule report finds 54.7 um of the top's trunk wire
+off M6-M7 in 24 segments and 1.119 um of the partition's off M5-M6. Both stay listed in `signoff/pending`.
 
 Release 1.0 (commit 2279998, below) stays the release: the hand-off views and the model check were not run on this
-build, and the integration notes quote release 1.0 except where they say otherwise.
+build, and the hand-off still fails on the rule report.
 
 The RTL is frozen at commit f21b45c, with later changes, each from a report (`doc/plan.rst`): the sequencer's read
 select as eight kept registers (72f080b), the status block's error flags registered as they arrive (8ff4f90), the
@@ -63,10 +56,12 @@ pairs after its read, so the write history's compare slots for ages 11 to 15 and
 a pick, and the ordering run's history-window case reaches 10 pairs, not the 15 it was written for. Two top mutants
 survive (the history loaded one cycle early in its pair, and the stamp register file's read clock inverted); neither
 changed any output port in any cycle of the ten bench runs and three stress runs, but neither is proved equivalent
-(`runs/flu_top_port_faults.rst`).
+(`runs/flu_top_port_faults.rst`). Flat timing reads a partition's outputs 5.5 ps worse than the top's timing through
+the partition's views (`u_pipe2/scan_out[0]` to `scan_out[8]`: +7.3 ps flat, +12.8 ps through the views), which was
+not traced (`runs/flu_top_boundary.rst`).
 
 The misses are listed in `signoff/pending`. Figures name their run; the records are in `runs/`. SRAM timing rests on
-typical-only views, so it is an estimate. The table gives the eleventh attempt unless it names another run.
+typical-only views, so it is an estimate. The table gives the twelfth attempt unless it names another run.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -75,42 +70,43 @@ typical-only views, so it is an estimate. The table gives the eleventh attempt u
 | result latency | at most 12 cycles, fixed | 10 cycles, no spread | every bench run |
 | coverage, lines and branches | 90% | top 100% and 99.5%, partition 100% and 100% | sign-off; `signoff run --only coverage` (CI) |
 | mutants caught | 85% (26 of 30), control 14 of 20 | top 28 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 | sign-off |
-| setup WNS at SS, `flu_pipe`, routed | 0 or better | +13.8 ps | recorded sign-off |
-| hold WNS at FF, `flu_pipe`, routed | 0 or better | +7.7 ps | recorded sign-off |
-| clock slew and port skew, `flu_pipe` | 60 ps at TT; port registers within 50 ps of their mean | 23.8 ps; 18.1 ps | recorded sign-off |
-| static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 0.49% | recorded sign-off |
+| setup WNS at SS, `flu_pipe`, routed | 0 or better | +24.8 ps | recorded sign-off |
+| hold WNS at FF, `flu_pipe`, routed | 0 or better | +2.1 ps | recorded sign-off |
+| clock slew and port skew, `flu_pipe` | 60 ps at TT; port registers within 50 ps of their mean | 39.2 ps; 30.0 ps | recorded sign-off |
+| static IR drop, `flu_pipe` | 0.8% (its share of 3%) | 0.53% | recorded sign-off |
 | DRC, LVS, routing, `flu_pipe` | clean | clean (0 router violations, 0 DRC markers) | recorded sign-off |
-| setup WNS, `flu_top`, routed | 0 or better | +0.04 ps at SS | sign-off |
-| hold WNS, `flu_top`, routed | 0 or better | +0.63 ps at FF, both modes | sign-off |
-| slew, `flu_top` | 320 ps | no pin over | sign-off |
-| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 7 of 9,807 clock pins over, worst 124.5 ps (open) | sign-off |
-| static IR drop, `flu_top` | 2.2% | 1.61% VDD, 1.47% VSS, with each partition's 97 mW counted | sign-off |
-| DRC, LVS, routing, `flu_top` | clean | clean | sign-off |
+| setup WNS, `flu_top`, routed | 0 or better | +8.6 ps at SS | recorded sign-off |
+| hold WNS, `flu_top`, routed | 0 or better | +1.7 ps at FF (shift; +2.3 ps in func) | recorded sign-off |
+| slew, `flu_top` | 320 ps | one pin over, 327.5 ps (open) | recorded sign-off |
+| clock slew, `flu_top` | 60 ps at TT on clock pins; port registers within 50 ps | 57.1 ps, no pin over; 43.1 ps | recorded sign-off |
+| static IR drop, `flu_top` | 2.2% | 1.50% VDD, 1.47% VSS, with each partition's 97.5 mW counted | recorded sign-off |
+| DRC, LVS, routing, `flu_top` | clean | clean (0 router violations, 0 DRC markers) | recorded sign-off |
 | router violations, `flu_top` | 0 | 0 (after the ECO's second route; 0 global-route overflow) | flow |
-| rule report | zero faults | top 26.5 um of trunk wire off M6-M7 in 25 segments, partition 0.144 um off M5-M6 in 1 (open) | `make rule-report` |
+| rule report | zero faults | top 54.7 um of trunk wire off M6-M7 in 24 segments, partition 1.119 um off M5-M6 in 1 (open) | `make rule-report` |
 | scan chains | shift through every chain | 4 partition and 16 top chains pass | `make scan-shift` |
-| four-state simulation | no control output unknown after reset | pass (RTL of commit 9d4c8ee and the build's netlists) | `make four-state` |
+| four-state simulation | no control output unknown after reset | pass (RTL and the build's netlists) | `make four-state` |
 | pin order | the parser's order of `doc/interface.rst` | 910 south and 158 north pins in order | `make pin-order` |
 | reserved M6 tracks on the top's grid | every fourth M6 track over the partitions | 2,684 tracks, 0 off the top's M6 grid | `make check-floorplan` |
 | partition utilization | 53% | 54.2% | `make check-targets` |
 | channels between partitions | 12 um or less | 10.0 um | `make check-targets` |
 | die aspect | about 3:1 | 767.6 x 249.75 um, 3.07:1 | `make check-targets` |
-| SLVT share | at most 28% of cells | 0.7% of the block (top 1.1%, 502 of 46,088 cells) | `make check-targets` |
-| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 105.3 ps skew at SS, 86.0 ps at FF (open); insertion 566.8 ps; 501.4 ps through the divider | `make clock-skew`; `runs/clock_skew.rst` |
-| setup and hold, flat | met | setup -4.5 ps at SS in func (open); hold met (+0.6 ps at FF) | `make flat-timing` |
-| cells, `flu_pipe` | 25,000 planned | 22,301 placed (19,358 synthesized) | recorded sign-off |
-| cells, `flu_top` (partitions as cells) | 15,000 estimated by the specification; the plan's corrected size 37,000 synthesized, about 47,000 placed | 46,088 placed | `make check-targets` |
+| SLVT share | at most 28% of cells | 0.8% of the block (top 1.5%, 673 of 46,085 cells) | `make check-targets` |
+| clock skew and insertion, flat | 100 ps; 600 ps (710 ps through the divider) | 94.0 ps skew at SS, 79.2 ps at FF; insertion 562.7 ps; 490.2 ps through the divider (the check fails on its `report_clock_skew` item, open) | `make clock-skew`; `runs/clock_skew.rst` |
+| setup and hold, flat | met | setup +7.3 ps at SS, hold +1.7 ps at FF | `make flat-timing` |
+| cells, `flu_pipe` | 25,000 planned | 22,510 placed (19,358 synthesized) | recorded sign-off |
+| cells, `flu_top` (partitions as cells) | 15,000 estimated by the specification; the plan's corrected size 37,000 synthesized, about 47,000 placed | 46,085 placed | `make check-targets` |
 
 What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`, with the pin order and the top's corrected
 size), the review table (`doc/design_review.rst`), the protocol model check (`make model`), the reference model
 (`model/`), the RTL, the testbench with coverage and mutants above their bars at both levels, the constraints, the
-partition (SIGNOFF PASS), and at the top: setup, hold, slew, IR drop, LVS, routing, equivalence, the scan chains, flat hold, the pin order, the floorplan
-check, the block targets, and the integration notes (`doc/integration.rst`, for release 1.0).
+partition (SIGNOFF PASS), and at the top: setup, hold, clock slew, IR drop, LVS, routing, equivalence, flat timing,
+the scan chains, the pin order, the floorplan check, the block targets, and the integration notes
+(`doc/integration.rst`, for the twelfth attempt).
 
-What is open is listed in `signoff/pending` with its figure: the top's clock slew at TT, flat setup, flat clock skew, the trunk wire
-off its layers at both levels, and the hand-off, whose `make handoff` writes every view but fails on the rule report.
-A top sign-off needs about 30 GB in its main process, so on this 47 GB machine it runs alone: the first sign-off of
-this build was stopped by the out-of-memory killer at 23 GB while a CI run went beside it.
+What is open is listed in `signoff/pending` with its figure: the top's one slew pin, the clock-skew check's
+`report_clock_skew` item, the trunk wire off its layers at both levels, and the hand-off, whose `make handoff` writes
+every view but fails on the rule report. A top sign-off needs about 30 GB in its main process, so on this 47 GB
+machine it runs alone at `-j 4`, or beside the own checks only when a memory guard pauses them.
 
 ## Release 1.0
 
